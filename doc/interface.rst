@@ -1,0 +1,195 @@
+Pechora-OFDM interface
+======================
+
+This is what the rest of the chip sees of ``pechora_ofdm``: its ports, the
+three links and the register map, with the outcome wherever two requests can
+meet. The data formats and the arithmetic behind the samples are in the
+specification (Pechora-OFDM specification).
+
+Ports
+-----
+
+.. table:: Ports
+
+   ================= ===== ===== ============== ======================================================
+   port              dir   width clock          function
+   ================= ===== ===== ============== ======================================================
+   ``core_clk``      in    1                    core clock, 115 MHz
+   ``core_rst_n``    in    1     async          core reset, active low
+   ``enc_valid``     in    1     core_clk       encoder beat valid
+   ``enc_ready``     out   1     core_clk       beat accepted when high with ``enc_valid``
+   ``enc_data``      in    16    core_clk       16 block bits, ``enc_data[i]`` is bit 16b + i
+   ``enc_layer``     in    1     core_clk       layer of the beat
+   ``enc_first``     in    1     core_clk       first beat of an interleaver frame
+   ``sym_strobe``    in    1     core_clk       symbol strobe, high for one cycle a period
+   ``iq_valid``      out   1     core_clk       output sample valid
+   ``iq_ready``      in    1     core_clk       up-converter takes the sample
+   ``iq_data``       out   32    core_clk       I in bits 31:16, Q in bits 15:0
+   ``fabric_clk``    in    1                    AHB-Lite clock, 50 MHz
+   ``fabric_rst_n``  in    1     async          fabric reset, active low
+   ``ahb_hsel``      in    1     fabric_clk     slave select
+   ``ahb_haddr``     in    12    fabric_clk     byte address
+   ``ahb_htrans``    in    2     fabric_clk     transfer type
+   ``ahb_hwrite``    in    1     fabric_clk     write
+   ``ahb_hsize``     in    3     fabric_clk     transfer size
+   ``ahb_hwdata``    in    32    fabric_clk     write data
+   ``ahb_hready``    in    1     fabric_clk     bus ready (from the interconnect)
+   ``ahb_hreadyout`` out   1     fabric_clk     this slave's ready
+   ``ahb_hresp``     out   1     fabric_clk     1 for ERROR
+   ``ahb_hrdata``    out   32    fabric_clk     read data
+   ``scan_en``       in    1                    scan shift enable
+   ``test_mode``     in    1                    test mode, bypasses the reset synchronizers
+   ``scan_in``       in    16                   scan chain inputs
+   ``scan_out``      out   16                   scan chain outputs (low in the RTL)
+   ================= ===== ===== ============== ======================================================
+
+All ports are sampled or launched on the rising edge. The scan chains are
+stitched during layout; in the RTL ``scan_in`` is unused and ``scan_out`` is
+tied low. In functional use ``scan_en`` and ``test_mode`` are 0.
+
+Links
+-----
+
+Both data links use valid and ready: a transfer happens in every cycle in
+which both are high at the rising edge. Once ``iq_valid`` is high it stays
+high, with ``iq_data`` unchanged, until the transfer. ``enc_ready`` comes
+from a register and does not depend on the encoder's inputs in the same
+cycle.
+
+Encoder link
+~~~~~~~~~~~~
+
+The encoder sends every beat of both layers of a frame, interleaved between
+the layers in any order, before the first beat of the next frame, and marks
+the first beat of each frame with ``enc_first``. A frame has
+42 x (bits of the layer's four partitions a subcarrier) beats a layer: 672
+to 1,008. The frame rules of the specification decide what happens to a
+missing, surplus or early beat:
+
+.. table:: Encoder cases
+
+   ========================================== ============================================================
+   case                                       outcome
+   ========================================== ============================================================
+   beat without ``enc_first`` after a core    accepted, dropped, ``ENC_DROPS`` + 1
+   reset or when a half has just opened
+   beat for a layer whose block is full       accepted, dropped, ``ENC_DROPS`` + 1
+   ``enc_first`` while a block is short       accepted and held; the short blocks read as zero,
+                                              ``ENC_PADS`` + 1, the held beat starts the next frame
+   ``enc_first`` against the last beat of     the last beat completes the frame first, since beats
+   a block                                    are taken one a cycle in order
+   levels written between frames              the frame whose ``enc_first`` beat is accepted after the
+                                              snapshot reaches the core uses them
+   ========================================== ============================================================
+
+``enc_ready`` is low during core reset, after it until the core holds a
+valid configuration, while a half is complete and waiting for the mapper,
+and while an ``enc_first`` beat is held. A beat presented in the first cycle
+after a core reset ends is therefore not taken until the configuration has
+arrived, about 10 core cycles later with the fabric running.
+
+Symbol strobe
+~~~~~~~~~~~~~
+
+Every cycle in which ``sym_strobe`` is high is one strobe. A strobe queues
+one output period and may start one symbol, as the specification describes.
+
+.. table:: Strobe cases
+
+   ============================================ ===========================================================
+   case                                         outcome
+   ============================================ ===========================================================
+   strobe during core reset                     ignored
+   strobe in the first cycle after core reset   zero period queued, ``SYM_MISSES`` + 1, no symbol starts
+   strobe before the mapper's last word of the  no symbol starts (the flag is set the cycle after the
+   next symbol, or in the same cycle            last word is written)
+   strobe while the engine is still busy        no symbol starts, and the running symbol, finishing late,
+                                                is discarded
+   strobe while a period is draining            that period may go on for 2,048 cycles, then the rest of
+                                                it is dropped, except a sample already offered
+   ============================================ ===========================================================
+
+Up-converter link
+~~~~~~~~~~~~~~~~~
+
+Each queued period is 1,080 transfers. Between periods, and when nothing is
+queued, ``iq_valid`` is low. With ``iq_ready`` held high a period leaves at
+one sample a cycle after a start-up of a few cycles.
+
+Registers
+---------
+
+The slave decodes ``ahb_haddr[11:0]`` and answers zero-wait OKAY for every
+legal access. Only 32-bit accesses (``ahb_hsize`` = 2) at word-aligned
+addresses are legal. A write updates the register at the end of its data
+phase, and a read returns the register value during its data phase, so a
+read right after a write to the same register sees the new value.
+
+.. table:: Register map
+
+   ====== ================= ==== ========== ========================================================
+   offset name              type reset      fields
+   ====== ================= ==== ========== ========================================================
+   0x000  ``ID``            RO   0x504F4631 block identity
+   0x004  ``THRESHOLD``     RW   0x00000C00 [15:0] clip threshold T in sample units
+   0x008  ``ITERATIONS``    RW   0x00000008 [5:0] clip iterations a symbol, 0 to 32
+   0x00C  ``LEVELS``        RW   0x00000000 [7:0] bit p is 1 for 64-QAM in partition p
+   0x010  ``STATUS``        RO   0x00000000 [0] CFG_PENDING, [1] CFG_VALID
+   0x020  ``ENC_DROPS``     RO   0x00000000 [15:0] beats dropped
+   0x024  ``ENC_PADS``      RO   0x00000000 [15:0] frames padded
+   0x028  ``SYM_MISSES``    RO   0x00000000 [15:0] zero periods queued
+   0x02C  ``IQ_DROPS``      RO   0x00000000 [15:0] samples dropped at the cut-off
+   0x030  ``SYMBOL_CYCLES`` RO   0x00000000 [19:0] core cycles of the last finished symbol
+   ====== ================= ==== ========== ========================================================
+
+Unused bits read as 0 and ignore writes. CFG_PENDING is 1 from a register
+write until the core has acknowledged the snapshot that carries it.
+CFG_VALID is the core's configuration-valid flag. SYMBOL_CYCLES counts the
+core cycles from the start of the last finished symbol to the last write of
+its final pass, so that software can match the iteration count to the symbol
+period; a core reset clears it. The counters and CFG_VALID
+come from the core and may lag it by up to about 12 fabric cycles. After a
+core reset the counters read 0 once the status crossing has run.
+
+Error responses
+~~~~~~~~~~~~~~~
+
+The slave answers ERROR, with the usual two cycles (``ahb_hreadyout`` low
+then high, ``ahb_hresp`` high in both), and changes nothing when
+
+* the address is not in the map,
+* ``ahb_hsize`` is not 2 or ``ahb_haddr[1:0]`` is not 0,
+* a read-only register is written, or
+* ``ITERATIONS`` is written with a value above 32.
+
+IDLE and BUSY transfers get a zero-wait OKAY. An address phase is taken only
+when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are all high, and a
+wait state from another slave (``ahb_hready`` low) holds it off. Outside a
+read data phase ``ahb_hrdata`` is 0.
+
+Resets
+~~~~~~
+
+.. table:: AHB cases around a fabric reset
+
+   ============================================== ===========================================================
+   case                                           outcome
+   ============================================== ===========================================================
+   transfer during ``fabric_rst_n`` low           not taken (the master is in reset too)
+   transfer in the first cycle after              captured; ``ahb_hreadyout`` stays low until the
+   ``fabric_rst_n`` rises                         synchronized reset ends, then the transfer completes
+   write that meets a capture of the snapshot     the core takes either the whole old or the whole new
+                                                  snapshot, and the other follows
+   fabric reset during a snapshot transfer        the core still takes a whole snapshot from the holding
+                                                  registers and keeps it
+   ============================================== ===========================================================
+
+``ahb_hreadyout`` is high when the slave is idle outside reset. It is low
+from ``fabric_rst_n`` falling until two fabric cycles after it rises.
+
+Test signals
+------------
+
+``scan_en`` forces every clock gate open. ``test_mode`` routes the raw reset
+pins around the reset synchronizers. Neither has any other effect in the
+RTL.
