@@ -119,8 +119,10 @@ one sample a cycle after a start-up of a few cycles.
 Registers
 ---------
 
-The slave decodes ``ahb_haddr[11:0]`` and answers zero-wait OKAY for every
-legal access. Only 32-bit accesses (``ahb_hsize`` = 2) at word-aligned
+The slave decodes ``ahb_haddr[11:0]`` and answers OKAY with no wait state
+for every legal access except a write to ``ITERATIONS``, which takes one wait
+state. That write is range-checked on its data, and ``ahb_hwdata`` arrives
+too late in the cycle to decide ``ahb_hresp`` within the same one. Only 32-bit accesses (``ahb_hsize`` = 2) at word-aligned
 addresses are legal. A write updates the register at the end of its data
 phase, and a read returns the register value during its data phase, so a
 read right after a write to the same register sees the new value.
@@ -160,7 +162,8 @@ then high, ``ahb_hresp`` high in both), and changes nothing when
 * the address is not in the map,
 * ``ahb_hsize`` is not 2 or ``ahb_haddr[1:0]`` is not 0,
 * a read-only register is written, or
-* ``ITERATIONS`` is written with a value above 32.
+* ``ITERATIONS`` is written with a value above 32 (the whole 32-bit word is
+  compared, so 0x40 is refused and not taken as 0).
 
 IDLE and BUSY transfers get a zero-wait OKAY. An address phase is taken only
 when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are all high, and a

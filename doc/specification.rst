@@ -276,13 +276,13 @@ n and writes two results back:
     residue = 0 when m <= T^2         (written to P)
 
 T is the threshold latched at symbol start. When m > T^2 the residue is
-e (1 - T / |e|), computed as follows:
+e (1 - T / \|e\|), computed as follows:
 
 1. n = floor(log2 m) and q = n >> 1 (0 to 15).
 2. idx = m >> (2q - 4) for q >= 2, or m << (4 - 2q) for q < 2. idx lies in
    16 to 63.
 3. RS[idx] = round(65536 / sqrt((idx + 0.5) / 16)), a 16-bit table.
-4. g = (T x RS[idx]) >> (q + 1), an estimate of 32768 T / |e|.
+4. g = (T x RS[idx]) >> (q + 1), an estimate of 32768 T / \|e\|.
 5. s = 32768 - g, or 0 when g >= 32768.
 6. residue = (e x s + 16384) >> 15 per component (arithmetic shift).
 
@@ -416,7 +416,13 @@ controller takes T and I at each symbol start. So a register write never
 tears a frame or a symbol.
 
 The core's counters and valid flag return to the fabric the same way, by a
-second handshake that runs continuously.
+second handshake that runs continuously. After a core reset the core waits
+15 core cycles before it first reloads the status holding registers. The
+reset can drop the status request after the fabric has already decided to
+capture, and the faster core would otherwise reload the bus in the middle of
+that capture. The opposite case needs no guard, because the fabric reset
+synchronizer holds the fabric side for at least 40 ns, longer than a core
+capture window.
 
 Clocks, resets and modes
 ------------------------

@@ -1,0 +1,155 @@
+Pechora-OFDM design review
+==========================
+
+The plan was reviewed against the requirements before design work started,
+by reviewers who had no part in it and worked concrete cases through it. A
+second reading of the plan, again by working cases, added R10 to R14. Rows
+R15 and up are faults that the project found in its own work. Each row names
+the failing case, its severity, the fix, and the test or run that covers it.
+The bench runs are named as ``+test=NAME`` (see the verification plan,
+Pechora-OFDM verification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With an iteration count of 0 no clip pass writes P, so the final pass
+       subtracts whatever P holds: the last correction of the previous
+       symbol, or random contents after power-up.
+     - high
+     - The first pass of a symbol that reads P takes r as 0; with a count
+       of 0 that is the final pass.
+     - ``+test=iterations``: a symbol with count 0 after symbols with
+       iterations, compared with the model. Gate simulation from random SRAM
+       contents (sign-off gatesim).
+   * - R2
+     - One level snapshot served both the writer and the reader of the
+       interleaver, a frame apart. A level written while F1 fills makes the
+       mapper read F1 with the wrong block size and announce the wrong
+       levels.
+     - high
+     - Each half latches its own levels, at the acceptance of the frame's
+       ``enc_first`` beat; the mapper and the reference subcarriers use the
+       read half's copy.
+     - ``+test=levels``: levels changed while a frame fills, every symbol of
+       both frames compared.
+   * - R3
+     - A strobe before the first frame is mapped, or during the mapper's
+       writes, transmitted an unwritten or half-written region.
+     - high
+     - A next-symbol-complete flag, set after the mapper's last word and
+       cleared by the symbol start and core reset. A strobe without it, or
+       without a valid configuration, or with the engine busy, starts
+       nothing and queues a zero period, counted in ``SYM_MISSES``.
+     - ``+test=reset_core``: strobes in the first cycle after reset and
+       before the first frame is complete. Gate simulation from random SRAM
+       contents.
+   * - R4
+     - After a core reset ``enc_ready`` rose about 10 cycles before the
+       fresh snapshot arrived, so the frame opened with the reset levels and
+       a strobe used a stale threshold and count.
+     - high
+     - A configuration-valid flag that core reset clears and the first
+       snapshot sets; ``enc_ready`` stays low and strobes queue zero periods
+       until it is set.
+     - ``+test=reset_core``: an encoder beat and a strobe in the first cycle
+       after a core reset in mid-traffic.
+   * - R5
+     - The encoder link had no frame alignment: one lost beat shifted every
+       later frame until both sides were reset.
+     - medium
+     - ``enc_first`` marks each frame; a beat for a full block is dropped
+       and counted, and an ``enc_first`` that finds a short block pads it,
+       counts it and starts the next frame.
+     - ``+test=frames``: a missing beat, a surplus beat and mixed block
+       sizes, with the following frame compared.
+   * - R6
+     - Once idle, gated units missed a one-cycle strobe or completed an
+       encoder handshake without storing the beat.
+     - medium
+     - The registers that capture port events run on the free-running
+       clocks.
+     - ``+test=frames`` and ``+test=reset_core``: strobes and beats while
+       every unit is idle. Gate simulation with the clock gates.
+   * - R7
+     - The central channel was too small for the logic it holds and the
+       outer channels nearly empty.
+     - medium
+     - Outer channels are a halo plus a few rows; the central channel takes
+       the rest, sized from the trial synthesis at no more than 55% local
+       density.
+     - The floorplan check in CI and the congestion map of the placed run.
+   * - R8
+     - The peak unit was estimated at half its size, so the outline was
+       too small.
+     - medium
+     - Estimates corrected; the outline follows the trial synthesis, which
+       sets ``BUTTERFLIES``.
+     - The trial synthesis record in ``runs/``.
+   * - R9
+     - With the SRAMs clocked 0.31 ns ahead at slow and 0.14 ns at fast,
+       SRAM input hold needed thousands of buffers.
+     - medium
+     - A lead of 0.6 to 1.0 ns at slow and at least 0.25 ns at fast; whole
+       word writes with bit masks tied high on the PAPR banks and output
+       buffers.
+     - The SRAM clock-lead report after the clock tree and the hold slack
+       of the first routed run (not yet run).
+   * - R10
+     - A period still draining at the next strobe (``iq_ready`` paced at
+       the air rate, one pulse lost to start-up) either lost its last
+       sample or mixed two buffers.
+     - high
+     - A period may drain for 2,048 cycles past the next strobe, before the
+       earliest final pass; at the cut-off the samples not yet offered are
+       dropped and counted, never the one on the link.
+     - ``+test=backpressure``: paced ``iq_ready`` so that a period drains
+       across a strobe; all 1,080 samples in order.
+   * - R11
+     - After a core reset alone the encoder's remaining beats of the
+       dropped frame were stored from the start of the empty blocks and
+       sent as a frame. A surplus beat after both blocks filled did the
+       same in the next half.
+     - high
+     - After a core reset and whenever a half opens, beats are accepted,
+       dropped and counted until one arrives with ``enc_first``.
+     - ``+test=reset_core`` and ``+test=frames``.
+   * - R12
+     - The levels were latched when a half opened, before software had
+       written the levels of the frame that would fill it.
+     - high
+     - The levels are latched at the acceptance of the frame's
+       ``enc_first`` beat; ``STATUS.CFG_PENDING`` shows when a write has
+       reached the core.
+     - ``+test=levels``: levels written before ``enc_first``, with
+       CFG_PENDING polled.
+   * - R13
+     - An AHB transfer in the first cycle after ``fabric_rst_n`` rose was
+       acknowledged but lost, because the address-phase registers were
+       still held by the synchronized reset.
+     - medium
+     - The address-phase capture registers are reset by ``fabric_rst_n``
+       directly; ``ahb_hreadyout`` stays low until the synchronized reset
+       ends, then the transfer completes.
+     - ``+test=reset_fabric``, with ``ahb_hready`` driven as an
+       interconnect would.
+   * - R14
+     - A fabric reset during a snapshot transfer returned the registers to
+       their defaults under a capture in flight, so the core took defaults
+       or a mixture.
+     - medium
+     - The snapshot leaves from holding registers without reset, loaded
+       only when both handshake sides are idle.
+     - ``+test=reset_fabric``.
+   * - R15
+     - The symbol time is not visible at any port, so neither software nor
+       the testbench can tell how close a symbol comes to the period.
+     - low
+     - ``SYMBOL_CYCLES`` reports the cycles of the last finished symbol.
+     - ``+test=workload`` prints it as ``FIGURE symbol_cycles``.
