@@ -147,8 +147,8 @@ read right after a write to the same register sees the new value.
 Unused bits read as 0 and ignore writes. CFG_PENDING is 1 from a register
 write until the core has acknowledged the snapshot that carries it.
 CFG_VALID is the core's configuration-valid flag. SYMBOL_CYCLES counts the
-core cycles from the start of the last finished symbol to the last write of
-its final pass, so that software can match the iteration count to the symbol
+core cycles from the strobe that started the last finished symbol to the
+last write of its final pass, so that software can match the iteration count to the symbol
 period; a core reset clears it. The counters and CFG_VALID
 come from the core and may lag it by up to about 12 fabric cycles. After a
 core reset the counters read 0 once the status crossing has run.

@@ -329,9 +329,12 @@ which lie in different banks, and walk w in counting order.
 With two butterflies a stage takes 256 + 9 cycles and a pass 512 + 9, so a
 transform is 2,650 cycles and a 32-iteration symbol
 2,650 + 32 x (521 + 2 x 2,650) + 521 = 189,443 cycles, under the 200,000
-target. With one butterfly each group takes two cycles (reads in one, writes
-in the other) and a 32-iteration symbol takes about 373,000 cycles, under the
-400,000 target for that size.
+target. With one butterfly each group takes two cycles and the read-to-write
+latency is 10 cycles, because one serial lane cannot merge the two samples'
+arithmetic into the 9-cycle slot. Reads and writes then share cycles, but
+the writes trail the reads by five groups, so they always fall in the other
+pair of banks. A stage takes 521 cycles, a pass 1,033, and a 32-iteration
+symbol 372,742, under the 400,000 target for that size.
 
 Symbol strobe and output
 ------------------------

@@ -208,42 +208,64 @@ module pechora_ofdm (
   logic [8:0]  ob_address;
   logic [63:0] ob_data;
 
-  // >>> controller to engine command interface
-  // <<<
+  // controller to engine commands
+  logic                    symbol_active;
+  logic                    data_region;
+  logic [15:0]             symbol_threshold;
+  logic                    symbol_buffer;
+  logic                    cmd_valid;
+  pechora_pkg::engine_op_t cmd_operation;
+  logic                    cmd_zero_partner;
+  logic                    cmd_ready;
+  logic                    cmd_done;
 
   symbol_controller u_control (
-    .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
-    .scan_en        (scan_en),
-    .sym_strobe     (sym_strobe),
-    .cfg_valid      (cfg_valid),
-    .cfg_threshold  (cfg_threshold),
-    .cfg_iterations (cfg_iterations),
-    .map_done       (map_done),
-    .next_complete  (next_complete),
-    .queue_valid    (queue_valid),
-    .queue_zero     (queue_zero),
-    .queue_buffer   (queue_buffer),
-    .miss_event     (sym_miss_event),
-    .symbol_cycles  (symbol_cycles)
-    // >>> command ports
-    // <<<
+    .clk              (core_clk),
+    .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
+    .sym_strobe       (sym_strobe),
+    .cfg_valid        (cfg_valid),
+    .cfg_threshold    (cfg_threshold),
+    .cfg_iterations   (cfg_iterations),
+    .map_done         (map_done),
+    .next_complete    (next_complete),
+    .queue_valid      (queue_valid),
+    .queue_zero       (queue_zero),
+    .queue_buffer     (queue_buffer),
+    .miss_event       (sym_miss_event),
+    .symbol_cycles    (symbol_cycles),
+    .symbol_active    (symbol_active),
+    .data_region      (data_region),
+    .symbol_threshold (symbol_threshold),
+    .symbol_buffer    (symbol_buffer),
+    .cmd_valid        (cmd_valid),
+    .cmd_operation    (cmd_operation),
+    .cmd_zero_partner (cmd_zero_partner),
+    .cmd_ready        (cmd_ready),
+    .cmd_done         (cmd_done)
   );
 
   transform_engine u_engine (
-    .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
-    .scan_en     (scan_en),
-    .map_write   (map_write),
-    .map_word    (map_word),
-    .map_data    (map_data),
-    .engine_idle (engine_idle),
-    .ob_write    (ob_write),
-    .ob_buffer   (ob_buffer),
-    .ob_address  (ob_address),
-    .ob_data     (ob_data)
-    // >>> command ports
-    // <<<
+    .clk              (core_clk),
+    .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
+    .map_write        (map_write),
+    .map_word         (map_word),
+    .map_data         (map_data),
+    .engine_idle      (engine_idle),
+    .ob_write         (ob_write),
+    .ob_buffer        (ob_buffer),
+    .ob_address       (ob_address),
+    .ob_data          (ob_data),
+    .symbol_active    (symbol_active),
+    .data_region      (data_region),
+    .symbol_threshold (symbol_threshold),
+    .symbol_buffer    (symbol_buffer),
+    .cmd_valid        (cmd_valid),
+    .cmd_operation    (cmd_operation),
+    .cmd_zero_partner (cmd_zero_partner),
+    .cmd_ready        (cmd_ready),
+    .cmd_done         (cmd_done)
   );
 
   // output stage

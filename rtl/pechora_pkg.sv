@@ -25,6 +25,15 @@ package pechora_pkg;
   localparam logic [1:0] REGION_W = 2'd0;
   localparam logic [1:0] REGION_P = 2'd1;
 
+  // transform engine operations
+  typedef enum logic [2:0] {
+    OP_IFFT_DATA    = 3'd0,
+    OP_FFT_PARTNER  = 3'd1,
+    OP_IFFT_PARTNER = 3'd2,
+    OP_CLIP         = 3'd3,
+    OP_FINAL        = 3'd4
+  } engine_op_t;
+
   // register defaults
   localparam logic [31:0] ID_VALUE = 32'h504F_4631;
   localparam logic [15:0] THRESHOLD_DEFAULT = 16'h0C00;

@@ -1,0 +1,86 @@
+// Word routing between the two word slots, the mapper and the four PAPR banks
+module bank_crossbar (
+  // reads of the sequencer
+  input  logic                 read,
+  input  logic [1:0][1:0]      read_bank,
+  input  logic [1:0][8:0]      read_address,
+
+  // writes of the lanes
+  input  logic                 write,
+  input  logic [1:0][1:0]      write_bank,
+  input  logic [1:0][8:0]      write_address,
+  input  logic [1:0][63:0]     write_data,
+
+  // mapper writes
+  input  logic                 map_write,
+  input  logic [1:0]           map_bank,
+  input  logic [8:0]           map_address,
+  input  logic [63:0]          map_data,
+
+  // bank requests
+  output logic [3:0]           bank_request,
+  output logic [3:0]           bank_write,
+  output logic [3:0][8:0]      bank_address,
+  output logic [3:0][63:0]     bank_write_data,
+
+  // read data back to the word slots
+  input  logic [3:0][63:0]     bank_read_data,
+  input  logic [1:0][1:0]      slot_bank,
+  output logic [1:0][63:0]     slot_data
+);
+
+  // request routing
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic read_first;
+    logic read_second;
+    logic write_first;
+    logic write_second;
+    logic map_hit;
+
+    assign read_first = read && read_bank[0] == 2'(bank);
+    assign read_second = read && read_bank[1] == 2'(bank);
+    assign write_first = write && write_bank[0] == 2'(bank);
+    assign write_second = write && write_bank[1] == 2'(bank);
+    assign map_hit = map_write && map_bank == 2'(bank);
+
+    assign bank_request[bank] = read_first || read_second || write_first || write_second || map_hit;
+    assign bank_write[bank] = write_first || write_second || map_hit;
+
+    always_comb begin
+      if (read_first) begin
+        bank_address[bank] = read_address[0];
+      end else if (read_second) begin
+        bank_address[bank] = read_address[1];
+      end else if (write_first) begin
+        bank_address[bank] = write_address[0];
+      end else if (write_second) begin
+        bank_address[bank] = write_address[1];
+      end else begin
+        bank_address[bank] = map_address;
+      end
+    end
+
+    always_comb begin
+      if (write_first) begin
+        bank_write_data[bank] = write_data[0];
+      end else if (write_second) begin
+        bank_write_data[bank] = write_data[1];
+      end else begin
+        bank_write_data[bank] = map_data;
+      end
+    end
+  end
+
+  // read data select
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    always_comb begin
+      case (slot_bank[slot])
+        2'd0: slot_data[slot] = bank_read_data[0];
+        2'd1: slot_data[slot] = bank_read_data[1];
+        2'd2: slot_data[slot] = bank_read_data[2];
+        default: slot_data[slot] = bank_read_data[3];
+      endcase
+    end
+  end
+
+endmodule

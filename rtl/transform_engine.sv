@@ -1,0 +1,562 @@
+// Transform engine over the four PAPR banks.
+// The sequencer runs one operation at a time (an IFFT, an FFT, a clip pass or
+// the final pass) and issues one slot a cycle. A slot reads a word pair, the
+// butterflies or clip lanes process it, and the results are written back to
+// the same words nine cycles after the read, or ten with one butterfly, whose
+// two lanes take consecutive slots. A stage starts only after the last write
+// of the one before.
+module transform_engine #(
+  parameter int BUTTERFLIES = pechora_pkg::BUTTERFLIES
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  // mapper
+  input  logic                   map_write,
+  input  logic [8:0]             map_word,
+  input  logic [63:0]            map_data,
+  output logic                   engine_idle,
+
+  // output buffer
+  output logic                   ob_write,
+  output logic                   ob_buffer,
+  output logic [8:0]             ob_address,
+  output logic [63:0]            ob_data,
+
+  // commands
+  input  logic                   symbol_active,
+  input  logic                   data_region,
+  input  logic [15:0]            symbol_threshold,
+  input  logic                   symbol_buffer,
+  input  logic                   cmd_valid,
+  input  pechora_pkg::engine_op_t cmd_operation,
+  input  logic                   cmd_zero_partner,
+  output logic                   cmd_ready,
+  output logic                   cmd_done
+);
+
+  import pechora_pkg::REGION_W;
+  import pechora_pkg::REGION_P;
+  import pechora_pkg::engine_op_t;
+  import pechora_pkg::OP_IFFT_DATA;
+  import pechora_pkg::OP_FFT_PARTNER;
+  import pechora_pkg::OP_IFFT_PARTNER;
+  import pechora_pkg::OP_FINAL;
+
+  localparam int LANES = BUTTERFLIES;
+  localparam int SLOTS_PER_GROUP = (BUTTERFLIES == 2) ? 1 : 2;
+  // A slot's read is in the bank request register one cycle after issue and
+  // its write ten cycles after issue.
+  localparam int WRITE_DELAY = 9;
+  localparam int DRAIN_CYCLES = 9;
+
+  // word and bank helpers
+  function automatic logic [8:0] insert_zero(input logic [7:0] group, input logic [3:0] position);
+    logic [8:0] low_mask;
+    low_mask = (9'd1 << position) - 9'd1;
+    return (({1'b0, group} << 1) & ~low_mask & ~(9'd1 << position)) | ({1'b0, group} & low_mask);
+  endfunction
+
+  function automatic logic [1:0] bank_of(input logic [8:0] word, input logic [1:0] region);
+    return {(^word) ^ (region == REGION_P), word[0]};
+  endfunction
+
+  function automatic logic [9:0] bit_reverse(input logic [9:0] value);
+    logic [9:0] reversed;
+    for (int i = 0; i < 10; i++) begin
+      reversed[i] = value[9 - i];
+    end
+    return reversed;
+  endfunction
+
+  // storage positions whose bin is a reserved tone
+  function automatic logic reserved_position(input logic [9:0] position);
+    case (bit_reverse(position))
+      10'd5, 10'd17, 10'd22, 10'd30, 10'd42, 10'd49,
+      10'd56, 10'd67, 10'd75, 10'd81, 10'd93, 10'd98,
+      10'd927, 10'd934, 10'd943, 10'd951, 10'd957, 10'd969,
+      10'd975, 10'd982, 10'd994, 10'd1000, 10'd1008, 10'd1019: begin
+        return 1'b1;
+      end
+      default: begin
+        return 1'b0;
+      end
+    endcase
+  endfunction
+
+  // clock gate
+  logic engine_clk;
+  logic map_pending;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (symbol_active | map_write | map_pending),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
+  assign engine_idle = !symbol_active;
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_pending <= 1'b0;
+    end else begin
+      map_pending <= map_write;
+    end
+  end
+
+  // sequencer
+  typedef enum logic [1:0] {
+    SEQUENCER_IDLE,
+    SEQUENCER_RUN,
+    SEQUENCER_DRAIN
+  } sequencer_state_t;
+
+  sequencer_state_t state;
+  engine_op_t       operation;
+  logic             zero_partner;
+  logic [3:0]       stage;
+  logic [9:0]       slot_counter;
+  logic [3:0]       drain_counter;
+
+  // stage description
+  logic       transform;
+  logic       pass;
+  logic       final_pass;
+  logic       inverse;
+  logic       inner;
+  logic       gray_order;
+  logic [3:0] span_bit;
+  logic       scale;
+  logic       project;
+  logic       last_stage;
+  logic [9:0] slot_last;
+  logic [1:0] data_code;
+  logic [1:0] next_code;
+  logic [1:0] read_region [2];
+  logic [1:0] write_region [2];
+
+  always_comb begin
+    transform = operation == OP_IFFT_DATA || operation == OP_FFT_PARTNER || operation == OP_IFFT_PARTNER;
+    pass = !transform;
+    final_pass = operation == OP_FINAL;
+    inverse = operation != OP_FFT_PARTNER;
+    inner = transform && (inverse ? stage == 4'd0 : stage == 4'd9);
+    span_bit = inverse ? stage - 4'd1 : 4'd8 - stage;
+    gray_order = inner || span_bit == 4'd0;
+    scale = inverse ? stage >= 4'd2 : stage <= 4'd3;
+    project = operation == OP_IFFT_PARTNER && stage == 4'd0;
+    last_stage = pass || stage == 4'd9;
+    slot_last = transform ? 10'(256 * SLOTS_PER_GROUP - 1) : 10'(512 * SLOTS_PER_GROUP - 1);
+    data_code = {1'b1, data_region};
+    next_code = {1'b1, !data_region};
+
+    case (operation)
+      OP_IFFT_DATA: begin
+        read_region[0] = stage == 4'd0 ? data_code : REGION_W;
+        read_region[1] = stage == 4'd0 ? data_code : REGION_W;
+        write_region[0] = REGION_W;
+        write_region[1] = REGION_W;
+      end
+      OP_FFT_PARTNER, OP_IFFT_PARTNER: begin
+        read_region[0] = REGION_P;
+        read_region[1] = REGION_P;
+        write_region[0] = REGION_P;
+        write_region[1] = REGION_P;
+      end
+      default: begin
+        read_region[0] = REGION_W;
+        read_region[1] = REGION_P;
+        write_region[0] = REGION_W;
+        write_region[1] = REGION_P;
+      end
+    endcase
+  end
+
+  // Words of a slot, a butterfly group or one word of W and P in a pass. A
+  // group's two words sit in banks {0, 2} or {1, 3} when they differ in word
+  // bit 1 or above and in {0, 3} or {1, 2} when they differ in bit 0. The
+  // counting order and the Gray order make that pair alternate from group to
+  // group, so with the odd latency the writes always meet the other pair.
+  function automatic logic [1:0][8:0] slot_words(input logic [8:0] index, input logic is_transform,
+                                                 input logic is_gray, input logic [3:0] position);
+    logic [8:0] base;
+    if (!is_transform) begin
+      return {index, index};
+    end
+    if (is_gray) begin
+      base = {index[7:0] ^ (index[7:0] >> 1), 1'b0};
+      return {base | 9'd1, base};
+    end
+    base = insert_zero(index[7:0], position);
+    return {base | (9'd1 << position), base};
+  endfunction
+
+  assign cmd_ready = state == SEQUENCER_IDLE
+                  || (state == SEQUENCER_DRAIN && drain_counter == 4'(DRAIN_CYCLES - 1) && last_stage);
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= SEQUENCER_IDLE;
+      operation <= OP_IFFT_DATA;
+      zero_partner <= 1'b0;
+      stage <= 4'd0;
+      slot_counter <= 10'd0;
+      drain_counter <= 4'd0;
+    end else begin
+      if (cmd_valid && cmd_ready) begin
+        state <= SEQUENCER_RUN;
+        operation <= cmd_operation;
+        zero_partner <= cmd_zero_partner;
+        stage <= 4'd0;
+        slot_counter <= 10'd0;
+      end else begin
+        case (state)
+          SEQUENCER_RUN: begin
+            if (slot_counter == slot_last) begin
+              state <= SEQUENCER_DRAIN;
+              drain_counter <= 4'd0;
+            end else begin
+              slot_counter <= slot_counter + 10'd1;
+            end
+          end
+          SEQUENCER_DRAIN: begin
+            if (drain_counter != 4'(DRAIN_CYCLES - 1)) begin
+              drain_counter <= drain_counter + 4'd1;
+            end else if (!last_stage) begin
+              state <= SEQUENCER_RUN;
+              stage <= stage + 4'd1;
+              slot_counter <= 10'd0;
+            end else begin
+              state <= SEQUENCER_IDLE;
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // slot issue
+  logic            issue_valid;
+  logic            issue_half;
+  logic            issue_last;
+  logic [8:0]      issue_index;
+  logic            issue_read;
+  logic [1:0][8:0] issue_words;
+  logic [1:0][1:0] issue_bank;
+  logic [1:0][8:0] issue_address;
+
+  always_comb begin
+    issue_valid = state == SEQUENCER_RUN;
+    issue_last = last_stage && slot_counter == slot_last;
+    if (SLOTS_PER_GROUP == 2) begin
+      issue_index = slot_counter[9:1];
+      issue_half = slot_counter[0];
+    end else begin
+      issue_index = slot_counter[8:0];
+      issue_half = 1'b0;
+    end
+    issue_read = issue_valid && !issue_half;
+    issue_words = slot_words(issue_index, transform, gray_order, span_bit);
+    issue_bank[0] = bank_of(issue_words[0], read_region[0]);
+    issue_bank[1] = bank_of(issue_words[1], read_region[1]);
+    issue_address[0] = {read_region[0], issue_words[0][8:2]};
+    issue_address[1] = {read_region[1], issue_words[1][8:2]};
+  end
+
+  // slot pipeline, index n is n cycles after issue
+  logic            slot_valid [1:WRITE_DELAY];
+  logic            slot_half [1:WRITE_DELAY];
+  logic            slot_end [1:WRITE_DELAY];
+  logic [8:0]      slot_index [1:WRITE_DELAY];
+  logic [1:0][1:0] slot_bank [1:3];
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int delay = 1; delay <= WRITE_DELAY; delay++) begin
+        slot_valid[delay] <= 1'b0;
+        slot_end[delay] <= 1'b0;
+      end
+    end else begin
+      slot_valid[1] <= issue_valid;
+      slot_end[1] <= issue_valid && issue_last;
+      for (int delay = 2; delay <= WRITE_DELAY; delay++) begin
+        slot_valid[delay] <= slot_valid[delay - 1];
+        slot_end[delay] <= slot_end[delay - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    slot_half[1] <= issue_half;
+    slot_index[1] <= issue_index;
+    slot_bank[1] <= issue_bank;
+    for (int delay = 2; delay <= WRITE_DELAY; delay++) begin
+      slot_half[delay] <= slot_half[delay - 1];
+      slot_index[delay] <= slot_index[delay - 1];
+    end
+    for (int delay = 2; delay <= 3; delay++) begin
+      slot_bank[delay] <= slot_bank[delay - 1];
+    end
+  end
+
+  // banks and crossbar
+  logic            write_valid;
+  logic [1:0][8:0] write_words;
+  logic [1:0][1:0] write_bank;
+  logic [1:0][8:0] write_address;
+  logic [1:0][63:0] write_data;
+  logic [1:0]      map_bank;
+  logic [8:0]      map_address;
+  logic [3:0]      bank_request;
+  logic [3:0]      bank_write;
+  logic [3:0][8:0] bank_address;
+  logic [3:0][63:0] bank_write_data;
+  logic [3:0][63:0] bank_read_data;
+  logic [1:0][63:0] slot_data;
+
+  assign map_bank = bank_of(map_word, next_code);
+  assign map_address = {next_code, map_word[8:2]};
+
+  bank_crossbar u_crossbar (
+    .read            (issue_read),
+    .read_bank       (issue_bank),
+    .read_address    (issue_address),
+    .write           (write_valid),
+    .write_bank      (write_bank),
+    .write_address   (write_address),
+    .write_data      (write_data),
+    .map_write       (map_write),
+    .map_bank        (map_bank),
+    .map_address     (map_address),
+    .map_data        (map_data),
+    .bank_request    (bank_request),
+    .bank_write      (bank_write),
+    .bank_address    (bank_address),
+    .bank_write_data (bank_write_data),
+    .bank_read_data  (bank_read_data),
+    .slot_bank       (slot_bank[3]),
+    .slot_data       (slot_data)
+  );
+
+  bank_port u_bank0 (
+    .clk        (engine_clk),
+    .rst_n      (rst_n),
+    .request    (bank_request[0]),
+    .write      (bank_write[0]),
+    .address    (bank_address[0]),
+    .write_data (bank_write_data[0]),
+    .read_data  (bank_read_data[0])
+  );
+
+  bank_port u_bank1 (
+    .clk        (engine_clk),
+    .rst_n      (rst_n),
+    .request    (bank_request[1]),
+    .write      (bank_write[1]),
+    .address    (bank_address[1]),
+    .write_data (bank_write_data[1]),
+    .read_data  (bank_read_data[1])
+  );
+
+  bank_port u_bank2 (
+    .clk        (engine_clk),
+    .rst_n      (rst_n),
+    .request    (bank_request[2]),
+    .write      (bank_write[2]),
+    .address    (bank_address[2]),
+    .write_data (bank_write_data[2]),
+    .read_data  (bank_read_data[2])
+  );
+
+  bank_port u_bank3 (
+    .clk        (engine_clk),
+    .rst_n      (rst_n),
+    .request    (bank_request[3]),
+    .write      (bank_write[3]),
+    .address    (bank_address[3]),
+    .write_data (bank_write_data[3]),
+    .read_data  (bank_read_data[3])
+  );
+
+  // lanes
+  logic [LANES-1:0][31:0] lane_a;
+  logic [LANES-1:0][31:0] lane_b;
+  logic [LANES-1:0][31:0] result_a;
+  logic [LANES-1:0][31:0] result_b;
+  logic [LANES-1:0][31:0] difference;
+  logic [LANES-1:0][31:0] residue;
+  logic [LANES-1:0][63:0] lane_result;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic                 twiddle_lane;
+    logic                 operand_lane;
+    logic [8:0]           twiddle_base;
+    logic [9:0]           twiddle_sample;
+    logic [9:0]           twiddle_mask;
+    logic [8:0]           twiddle_index;
+    logic [1:0][8:0]      inner_words;
+    logic [8:0]           inner_word;
+    logic                 keep_a;
+    logic                 keep_b;
+    logic [31:0]          inner_a;
+    logic [31:0]          inner_b;
+    logic [31:0]          outer_a;
+    logic [31:0]          outer_b;
+    logic signed [15:0]   cosine;
+    logic signed [15:0]   sine;
+
+    // With one butterfly the two lanes of a group follow each other.
+    assign twiddle_lane = (SLOTS_PER_GROUP == 2) ? slot_half[2] : 1'(lane);
+    assign operand_lane = (SLOTS_PER_GROUP == 2) ? slot_half[3] : 1'(lane);
+
+    // twiddle index t = (s mod h) << (8 - log2(h / 2)) for sample s
+    always_comb begin
+      twiddle_base = insert_zero(slot_index[2][7:0], span_bit);
+      twiddle_sample = {twiddle_base, twiddle_lane};
+      twiddle_mask = (10'd2 << span_bit) - 10'd1;
+      twiddle_index = 9'((twiddle_sample & twiddle_mask) << (4'd8 - span_bit));
+      if (inner) begin
+        twiddle_index = 9'd0;
+      end
+    end
+
+    twiddle_rom u_twiddle (
+      .clk       (engine_clk),
+      .index     (twiddle_index),
+      .conjugate (!inverse),
+      .cosine    (cosine),
+      .sine      (sine)
+    );
+
+    // operands from the word slots
+    always_comb begin
+      inner_words = slot_words(slot_index[3], 1'b1, 1'b1, 4'd0);
+      inner_word = operand_lane ? inner_words[1] : inner_words[0];
+      keep_a = reserved_position({inner_word, 1'b0});
+      keep_b = reserved_position({inner_word, 1'b1});
+      inner_a = operand_lane ? slot_data[1][31:0] : slot_data[0][31:0];
+      inner_b = operand_lane ? slot_data[1][63:32] : slot_data[0][63:32];
+      outer_a = operand_lane ? slot_data[0][63:32] : slot_data[0][31:0];
+      outer_b = operand_lane ? slot_data[1][63:32] : slot_data[1][31:0];
+      lane_a[lane] = inner ? inner_a : outer_a;
+      lane_b[lane] = inner ? inner_b : outer_b;
+    end
+
+    butterfly u_butterfly (
+      .clk       (engine_clk),
+      .inverse   (inverse),
+      .project   (project),
+      .scale     (scale),
+      .operand_a (lane_a[lane]),
+      .operand_b (lane_b[lane]),
+      .keep_a    (keep_a),
+      .keep_b    (keep_b),
+      .cosine    (cosine),
+      .sine      (sine),
+      .result_a  (result_a[lane]),
+      .result_b  (result_b[lane])
+    );
+
+    assign lane_result[lane] = pass ? {residue[lane], difference[lane]} : {result_b[lane], result_a[lane]};
+  end
+
+  peak_unit #(
+    .LANES (LANES)
+  ) u_peak (
+    .clk          (engine_clk),
+    .pass_active  (pass),
+    .zero_partner (zero_partner),
+    .threshold    (symbol_threshold),
+    .sample_x     (lane_a),
+    .sample_r     (lane_b),
+    .difference   (difference),
+    .residue      (residue)
+  );
+
+  // results of both lanes of a group
+  logic [1:0][63:0] group_result;
+
+  if (SLOTS_PER_GROUP == 2) begin : g_hold
+    logic [63:0] held_result;
+
+    always_ff @(posedge engine_clk) begin
+      held_result <= lane_result[0];
+    end
+
+    assign group_result = {lane_result[0], held_result};
+  end else begin : g_direct
+    assign group_result = {lane_result[1], lane_result[0]};
+  end
+
+  // The write routing sits in front of the bank request register and has no
+  // register stage of its own, because the clip lanes use that cycle for their
+  // last product.
+  logic group_complete;
+
+  assign group_complete = slot_valid[WRITE_DELAY] && (SLOTS_PER_GROUP == 1 || slot_half[WRITE_DELAY]);
+
+  always_comb begin
+    write_valid = group_complete && !final_pass;
+    write_words = slot_words(slot_index[WRITE_DELAY], transform, gray_order, span_bit);
+    write_bank[0] = bank_of(write_words[0], write_region[0]);
+    write_bank[1] = bank_of(write_words[1], write_region[1]);
+    write_address[0] = {write_region[0], write_words[0][8:2]};
+    write_address[1] = {write_region[1], write_words[1][8:2]};
+    if (inner) begin
+      write_data[0] = group_result[0];
+      write_data[1] = group_result[1];
+    end else begin
+      write_data[0] = {group_result[1][31:0], group_result[0][31:0]};
+      write_data[1] = {group_result[1][63:32], group_result[0][63:32]};
+    end
+  end
+
+  // output buffer writes and operation end
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ob_write <= 1'b0;
+      cmd_done <= 1'b0;
+    end else begin
+      ob_write <= group_complete && final_pass;
+      cmd_done <= slot_valid[WRITE_DELAY] && slot_end[WRITE_DELAY];
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (group_complete && final_pass) begin
+      ob_buffer <= symbol_buffer;
+      ob_address <= slot_index[WRITE_DELAY];
+      ob_data <= {group_result[1][31:0], group_result[0][31:0]};
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Two reads and two writes in four different banks every cycle, and no
+  // mapper write while the engine has an access.
+  logic read_pair_collision;
+  logic write_pair_collision;
+  logic read_write_collision;
+  logic map_collision;
+
+  always_comb begin
+    read_pair_collision = issue_read && issue_bank[0] == issue_bank[1];
+    write_pair_collision = write_valid && write_bank[0] == write_bank[1];
+    read_write_collision = issue_read && write_valid
+                        && (issue_bank[0] == write_bank[0] || issue_bank[0] == write_bank[1]
+                         || issue_bank[1] == write_bank[0] || issue_bank[1] == write_bank[1]);
+    map_collision = map_write && (symbol_active || issue_read || write_valid);
+  end
+
+  always @(posedge engine_clk) begin
+    assert (!read_pair_collision && !write_pair_collision && !read_write_collision)
+      else $error("bank conflict: more than one access to a bank in one cycle");
+    assert (!map_collision)
+      else $error("mapper write while a symbol runs");
+  end
+`endif
+
+endmodule

@@ -1,0 +1,58 @@
+# Symbol controller and transform engine unit bench, for both butterfly counts
+
+REPO := $(abspath ../../..)
+RTL_DIR ?= $(REPO)/rtl
+WORK ?= $(REPO)/build/engine
+SEED ?= 1
+PYTHON ?= python3
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+STDCELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+export TMPDIR := /tmp
+
+CELL_MODELS := sg13g2_slgcp_1.sv \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+
+RTL_FILES := $(addprefix $(RTL_DIR)/, pechora_pkg.sv pechora_tables.sv sram_512x64.sv clock_gate.sv \
+  twiddle_rom.sv butterfly.sv bank_crossbar.sv bank_port.sv peak_unit.sv transform_engine.sv \
+  symbol_controller.sv)
+
+BUTTERFLY_COUNTS := 2 1
+
+.PHONY: test lint synth $(addprefix test-,$(BUTTERFLY_COUNTS)) clean
+
+test: lint $(addprefix test-,$(BUTTERFLY_COUNTS))
+
+lint:
+	for count in $(BUTTERFLY_COUNTS); do \
+	  verilator --lint-only -Wall +define+FUNCTIONAL -GBUTTERFLIES=$$count --top-module transform_engine \
+	    lint.vlt $(CELL_MODELS) $(RTL_FILES) || exit 1; \
+	done
+	verilator --lint-only -Wall +define+FUNCTIONAL --top-module symbol_controller \
+	  lint.vlt $(CELL_MODELS) $(RTL_FILES)
+
+$(WORK)/b%/obj/engine_bench: $(RTL_FILES) engine_harness.sv sg13g2_slgcp_1.sv
+	mkdir -p $(WORK)/b$*
+	verilator --binary --timing --assert -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+	  -GBUTTERFLIES=$* --top-module engine_harness -Mdir $(WORK)/b$*/obj -o engine_bench \
+	  lint.vlt $(CELL_MODELS) $(RTL_FILES) engine_harness.sv > $(WORK)/b$*.build.log
+
+$(addprefix test-,$(BUTTERFLY_COUNTS)): test-%: $(WORK)/b%/obj/engine_bench
+	$(PYTHON) engine_check.py --bench $< --butterflies $* --work $(WORK)/b$*/cases --seed $(SEED)
+
+# elaboration and generic synthesis of both configurations
+synth:
+	mkdir -p $(WORK)/generic
+	for count in $(BUTTERFLY_COUNTS); do \
+	  yosys -q -l $(WORK)/generic/transform_engine_b$$count.log -p "read_liberty -lib $(STDCELL_LIB); \
+	    read_liberty -lib $(SRAM_LIB); read_slang -D SYNTHESIS -G BUTTERFLIES=$$count \
+	    --top transform_engine $(RTL_FILES); synth -top transform_engine; check -assert; \
+	    tee -o $(WORK)/generic/transform_engine_b$$count.stat stat" > /dev/null || exit 1; \
+	done
+	yosys -q -l $(WORK)/generic/symbol_controller.log -p "read_liberty -lib $(STDCELL_LIB); \
+	  read_liberty -lib $(SRAM_LIB); read_slang -D SYNTHESIS --top symbol_controller $(RTL_FILES); \
+	  synth -top symbol_controller; check -assert; stat" > /dev/null
+
+clean:
+	rm -rf $(WORK)/b1 $(WORK)/b2 $(WORK)/generic
