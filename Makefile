@@ -19,8 +19,8 @@ vectors:
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
-	  --top-module pechora_ofdm tb/models/sg13g2_slgcp_1.sv tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv $(RTL_FILES)
+	verilator --lint-only -Wall -DFUNCTIONAL -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
+	  --top-module pechora_ofdm tb/models/sg13g2_slgcp_1.sv $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(RTL_FILES)
 
 rtl-signoff:
 	signoff run signoff/pechora_ofdm.toml --only lock,design,bench --out build/signoff-rtl

@@ -57,7 +57,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=qam16",
+      "+test=qam64",
+      "+test=iterations",
+      "+test=levels",
+      "+test=frames",
+      "+test=idle",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=backpressure",
+      "+test=ahb"
     ]
   },
   "spec": "doc/specification.rst",

@@ -82,7 +82,9 @@ missing, surplus or early beat:
                                               snapshot reaches the core uses them
    ========================================== ============================================================
 
-``enc_ready`` is low during core reset, after it until the core holds a
+A core reset ends two ``core_clk`` rising edges after ``core_rst_n`` rises,
+when the reset synchronizer lets go; the first cycle after the reset is the
+third rising edge. ``enc_ready`` is low during core reset, after it until the core holds a
 valid configuration, while a half is complete and waiting for the mapper,
 and while an ``enc_first`` beat is held. A beat presented in the first cycle
 after a core reset ends is therefore not taken until the configuration has
@@ -99,7 +101,8 @@ one output period and may start one symbol, as the specification describes.
    ============================================ ===========================================================
    case                                         outcome
    ============================================ ===========================================================
-   strobe during core reset                     ignored
+   strobe during core reset, including the two  ignored
+   cycles of the reset synchronizer
    strobe in the first cycle after core reset   zero period queued, ``SYM_MISSES`` + 1, no symbol starts
    strobe before the mapper's last word of the  no symbol starts (the flag is set the cycle after the
    next symbol, or in the same cycle            last word is written)
@@ -112,8 +115,10 @@ one output period and may start one symbol, as the specification describes.
 Up-converter link
 ~~~~~~~~~~~~~~~~~
 
-Each queued period is 1,080 transfers. Between periods, and when nothing is
-queued, ``iq_valid`` is low. With ``iq_ready`` held high a period leaves at
+Each queued period is 1,080 transfers, or fewer when a cut-off ends it.
+When nothing is queued ``iq_valid`` is low. Two periods may follow each other
+with or without idle cycles between them, so the up-converter counts samples
+and does not rely on a gap. With ``iq_ready`` held high a period leaves at
 one sample a cycle after a start-up of a few cycles.
 
 Registers

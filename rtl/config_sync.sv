@@ -51,6 +51,8 @@ module config_sync
   logic status_request_seen;
   logic status_ack;
   logic status_ack_seen;
+  logic write_waiting_seen;
+  logic write_dirty;
 
   logic [SNAPSHOT_WIDTH-1:0] snapshot_hold;
   logic [STATUS_WIDTH-1:0]   status_hold;
@@ -78,6 +80,13 @@ module config_sync
   );
 
   // synchronizers into the core domain
+  sync_cell u_write_waiting_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (write_dirty),
+    .q     (write_waiting_seen)
+  );
+
   sync_cell u_config_request_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
@@ -93,25 +102,23 @@ module config_sync
   );
 
   // fabric: snapshot sender
-  logic core_request_last;
   logic snapshot_dirty;
-  logic write_dirty;
   logic write_in_flight;
   logic snapshot_wanted;
   logic snapshot_load;
 
-  assign snapshot_wanted = snapshot_dirty || reg_write || (core_request_seen && !core_request_last);
+  // The core asks for snapshots for as long as it has no valid one, so a
+  // capture that it refused is always followed by another.
+  assign snapshot_wanted = snapshot_dirty || reg_write || core_request_seen;
   assign snapshot_load = snapshot_wanted && !config_request && !config_ack_seen;
 
   always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
-      core_request_last <= 1'b0;
       snapshot_dirty <= 1'b0;
       write_dirty <= 1'b0;
       write_in_flight <= 1'b0;
       config_request <= 1'b0;
     end else begin
-      core_request_last <= core_request_seen;
       snapshot_dirty <= snapshot_wanted && !snapshot_load;
       write_dirty <= (write_dirty || reg_write) && !snapshot_load;
       if (snapshot_load) begin
@@ -150,8 +157,14 @@ module config_sync
     end else begin
       config_ack <= config_request_seen;
       if (snapshot_capture) begin
-        core_request <= 1'b0;
         {cfg_threshold, cfg_iterations, cfg_levels} <= snapshot_hold;
+      end
+
+      // A write that the fabric could not load yet (typically one made while
+      // the core was in reset) makes this snapshot stale, so the core stays
+      // not valid and takes the next one.
+      if (snapshot_capture && !write_waiting_seen) begin
+        core_request <= 1'b0;
       end
     end
   end

@@ -10,7 +10,7 @@ STDCELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 export TMPDIR := /tmp
 
-CELL_MODELS := sg13g2_slgcp_1.sv \
+CELL_MODELS := $(REPO)/tb/models/sg13g2_slgcp_1.sv \
   $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 
@@ -32,7 +32,7 @@ lint:
 	verilator --lint-only -Wall +define+FUNCTIONAL --top-module symbol_controller \
 	  lint.vlt $(CELL_MODELS) $(RTL_FILES)
 
-$(WORK)/b%/obj/engine_bench: $(RTL_FILES) engine_harness.sv sg13g2_slgcp_1.sv
+$(WORK)/b%/obj/engine_bench: $(RTL_FILES) engine_harness.sv $(REPO)/tb/models/sg13g2_slgcp_1.sv
 	mkdir -p $(WORK)/b$*
 	verilator --binary --timing --assert -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
 	  -GBUTTERFLIES=$* --top-module engine_harness -Mdir $(WORK)/b$*/obj -o engine_bench \

@@ -10,7 +10,7 @@ STDCELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
 SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 export TMPDIR := /tmp
 
-CELL_MODELS := $(REPO)/tb/kit_cells.sv \
+CELL_MODELS := $(REPO)/tb/models/sg13g2_slgcp_1.sv \
   $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 

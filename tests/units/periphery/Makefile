@@ -10,7 +10,7 @@ SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64
 UNITS := output_stage ahb_registers config_sync
 WRAPPERS := $(RTL)/pechora_pkg.sv $(RTL)/pechora_tables.sv $(RTL)/sram_512x64.sv $(RTL)/clock_gate.sv \
             $(RTL)/sync_cell.sv $(RTL)/reset_sync.sv
-MODELS := $(HERE)/cell_models.sv $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+MODELS := $(abspath ../../..)/tb/models/sg13g2_slgcp_1.sv $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
           $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 --threads 1 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style
@@ -31,7 +31,7 @@ synth:
 	@mkdir -p $(BUILD)/synth
 	@for unit in $(UNITS); do \
 	  echo "synth $$unit"; \
-	  yosys -m slang -q -l $(BUILD)/synth/$$unit.log -p "read_liberty -lib $(STDCELL_LIB); \
+	  yosys -q -l $(BUILD)/synth/$$unit.log -p "read_liberty -lib $(STDCELL_LIB); \
 	    read_liberty -lib $(SRAM_LIB); read_slang $(WRAPPERS) $(RTL)/$$unit.sv --top $$unit; \
 	    synth -top $$unit; check -assert; stat" > /dev/null || exit 1; \
 	done

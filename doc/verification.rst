@@ -1,0 +1,139 @@
+Pechora-OFDM verification
+=========================
+
+We verify ``pechora_ofdm`` at its top level with one self-checking testbench,
+``tb/pechora_tb.sv``, that drives the block as the chip does and compares every
+output sample with the reference model. The bench and the model were written
+from the specification (Pechora-OFDM specification) and the interface document
+(Pechora-OFDM interface) only, without reading the RTL, so that a misreading of
+the documents in the RTL shows up as a mismatch rather than being copied.
+
+Reference model
+---------------
+
+``model/pechora_model.py`` computes, in integer arithmetic, everything the
+block does to the data. It builds the twiddle, reciprocal square root and taper
+tables itself from their formulas, applies the frame rules to a stream of
+encoder beats, maps a symbol into the bit-reversed N region, runs the IFFT, the
+clip and projection iterations and the final pass, and forms the 1,080 samples
+of an output period. Unit tests of the RTL blocks can call the same functions.
+
+.. table:: Model functions
+
+   ================================== ==============================================================
+   function                           result
+   ================================== ==============================================================
+   ``twiddle(t)``                     C(t) and S(t) for t = 0 to 511, from the quarter-wave ROM
+   ``rsqrt_table()``                  RS[idx] for idx = 16 to 63
+   ``ramp_table()``                   the 56 taper weights
+   ``fft_dif(re, im)``                forward transform, natural order in, bit-reversed out
+   ``ifft_dit(re, im, project=...)``  inverse transform, bit-reversed in, natural out, with the
+                                      reserved-tone projection at stage 1 when asked
+   ``clip_pass(...)``                 new W and P of a clip pass
+   ``final_pass(...)``                the final-pass result y
+   ``run_symbol(d, T, I)``            y of one symbol from its 512 D-region words
+   ``map_symbol(frame, s)``           the 512 words the mapper writes for symbol s
+   ``Interleaver``                    frames, drops and pads from the accepted beats
+   ``output_period(y)``               the 1,080 ``iq_data`` words of a period
+   ``bank_location(r, w)``            bank and local address of a region word
+   ================================== ==============================================================
+
+Before it writes any vectors, ``model/gen_cases.py`` compares the transforms
+with a floating-point FFT, checks that the projection returns a reserved-tone
+signal unchanged and checks the clip residue against its definition. The
+tables agree with the RTL's generated ``pechora_tables`` package.
+
+Testbench
+---------
+
+The bench has one driver or monitor for each interface.
+
+* The encoder driver sends the beats of ``tests/cases/NAME.beats.hex`` with
+  random gaps on ``enc_valid``, or with long idle gaps before single beats.
+* The strobe is one cycle wide. The bench decides before each strobe what it
+  queues (a zero period or a given symbol) and keeps its own copy of
+  ``SYM_MISSES``, ``ENC_DROPS``, ``ENC_PADS`` and ``IQ_DROPS``.
+* The up-converter side holds ``iq_ready`` high, drives it at random, or paces
+  it so that exactly 1,080 ready cycles fall in a chosen span.
+* The AHB-Lite master pipelines its transfers. ``ahb_hready`` is driven as an
+  interconnect drives it, from the slave that owns the data phase, and a second
+  slave on the same bus inserts wait states.
+
+Every transferred sample is compared with the expected period. A period that
+a cut-off shortens is checked once ``IQ_DROPS`` tells how many of its samples
+left, and the bench then checks that the cut fell 2,048 cycles after the
+strobe. Besides the data, the bench checks the link rules (``iq_valid`` held
+with ``iq_data`` unchanged until the transfer, one sample a cycle with
+``iq_ready`` high, ``iq_valid`` low between periods, ``enc_ready`` independent
+of the encoder inputs, both low during core reset), the AHB responses (zero-wait
+OKAY, the two-cycle ERROR, ``ahb_hrdata`` zero outside read data phases,
+``ahb_hreadyout`` low during fabric reset) and the counters through AHB reads.
+A mismatch prints the period, the symbol, the sample and both values, and a
+run stops after six mismatching periods or ten errors.
+
+The bench times its strobes from ``SYMBOL_CYCLES``. After the first symbol of a
+run it reads the register and decides between one butterfly
+(6,243 + 11,453 I cycles) and two (3,171 + 5,821 I cycles). Later strobes
+come that long after the last one plus 2,500 cycles for the mapper. The
+specification gives no bound on the mapper's time, so the 2,500 cycles are our
+assumption. A slower mapper turns an expected symbol into a zero period and
+fails the run.
+
+Runs
+----
+
+Each run is one ``+test=NAME`` entry of the bench in ``design.json``. Review
+rows refer to the design review (Pechora-OFDM design review).
+
+.. table:: Runs
+
+   ============== ============================================================ ============ ==============================
+   run            what it covers                                               review       interface cases
+   ============== ============================================================ ============ ==============================
+   workload       levels 0xA5, 32 iterations, two symbols compared while the   R15          strobe, up-converter link
+                  next frame streams in. Prints ``FIGURE symbol_cycles`` and
+                  gives the activity for power.
+   qam16          all 16-QAM, five symbols at T = 0, 700, 1,800, 2,600 and     R1           registers
+                  65,535 with 0 to 3 iterations, a count of 0 after 3
+   qam64          all 64-QAM, five symbols at T = 3, 900, 1,300, 1,600 and     R1           registers
+                  2,200, a count of 0 after 2
+   iterations     levels 0x5A, counts of 3, 0, 0, 1 and 0, so that two         R1
+                  symbols in a row leave a stale partner region behind
+   levels         levels written before ``enc_first`` and polled through       R2, R12      levels written between frames
+                  ``CFG_PENDING``, new levels while the frame fills, all 32
+                  symbols of that frame and two of the next compared
+   frames         three stray beats, a frame one beat short, a frame with a    R5, R11      beat without ``enc_first``,
+                  surplus beat and one more after its end, layers of 756 and                full block, ``enc_first``
+                  924 beats sent alternately, all 66 symbols compared, then                 while a block is short
+                  stray beats until ``ENC_DROPS`` stops at 65,535
+   idle           beats and strobes after long idle spells, a strobe while the R6           strobe while the engine is busy
+                  engine is busy and the late symbol discarded
+   reset_core     core reset while a period drains, a symbol runs and a frame  R3, R4, R6,  strobe during and in the first
+                  fills, strobes during it, a strobe and a beat in the first   R11          cycle after core reset, beat
+                  cycle after it, the rest of the frame dropped, registers and              without ``enc_first``, strobe
+                  counters checked. A second reset with the registers at                    before the last word
+                  64-QAM levels and the next frame's ``enc_first`` beat
+                  waiting from the first cycle, zero periods while it fills
+   reset_fabric   fabric reset during register traffic, a read in the first    R13, R14     AHB cases around a fabric
+                  cycle after it, the core kept on its last snapshot, a fabric              reset
+                  reset right behind two writes with either snapshot accepted
+   backpressure   random ``enc_valid`` gaps and ``iq_ready``, a paced period   R10          strobe while a period is
+                  still draining at the next strobe, a cut-off after 2,048                  draining
+                  cycles with a sample held across it, a waiting period
+                  dropped whole, a burst of 64 strobes that stops
+                  ``IQ_DROPS`` at 65,535
+   ahb            reset values, unused bits, a read right after a write,                    registers, error responses
+                  every ERROR case, IDLE and BUSY, wait states from another
+                  slave
+   ============== ============================================================ ============ ==============================
+
+Running the bench
+-----------------
+
+``make bench`` builds the bench with Verilator as the sign-off tool does
+(``--timing``, X values seeded at random, ``-O1``) and runs every entry of
+``design.json``, printing the verdict and the wall time of each run. It takes
+the SRAM model from the installed PDK and a functional model of the clock-gate
+cell from ``tb/models/sg13g2_slgcp_1.sv``, since the tool supplies both itself. All runs
+together take about 6 s on the RTL. ``make vectors`` writes the vectors
+again after a change to the model or to the stimulus.
