@@ -37,3 +37,4 @@ clean:
 -include tb/bench.mk
 -include flow/flow.mk
 -include tests/units/units.mk
+-include scripts/checks.mk
