@@ -1,7 +1,7 @@
 package pechora_pkg;
 
   // sizing, set by the trial synthesis
-  localparam int BUTTERFLIES = 2;
+  localparam int BUTTERFLIES = 1;
 
   // symbol format
   localparam int FFT_SIZE = 1024;

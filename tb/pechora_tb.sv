@@ -9,6 +9,7 @@ module pechora_tb;
   localparam int MAX_BEATS = 8192;
   localparam int MAX_SEGMENTS = 16;
   localparam int MAX_SAMPLES = 100000;
+  localparam int MAX_STRAYS = 4096;
   localparam int MISMATCH_LIMIT = 6;
   localparam int ERROR_LIMIT = 10;
 
@@ -34,6 +35,9 @@ module pechora_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_PACED = 2;
   localparam int READY_LOW = 3;
+
+  localparam realtime FABRIC_PERIOD = 20.0;
+  localparam realtime FABRIC_START = 3.1;
 
   // clocks and resets
   real core_period_ns = 8.695;
@@ -105,8 +109,8 @@ module pechora_tb;
 
   // The fabric clock starts 3.1 ns late, so the two clocks have no fixed phase.
   initial begin
-    #3.1;
-    forever #10.0 fabric_clk = ~fabric_clk;
+    #(FABRIC_START);
+    forever #(FABRIC_PERIOD / 2.0) fabric_clk = ~fabric_clk;
   end
 
   // run state and reporting
@@ -235,6 +239,8 @@ module pechora_tb;
   bit first_beat_noted = 1'b0;
   bit enc_stray = 1'b0;
   int enc_stray_left = 0;
+  realtime stray_taken [0:MAX_STRAYS-1];
+  int strays_taken = 0;
 
   always @(posedge core_clk) begin
     enc_fired = enc_valid && enc_ready;
@@ -244,8 +250,13 @@ module pechora_tb;
       if (!first_beat_noted) note($sformatf("first beat taken %0d cycles after core reset", core_cycle - core_release_cycle));
       first_beat_noted = 1'b1;
       enc_accepted++;
-      if (enc_stray) enc_stray_left--;
-      else beat_pointer++;
+      if (enc_stray) begin
+        if (strays_taken < MAX_STRAYS) stray_taken[strays_taken] = $realtime;
+        strays_taken++;
+        enc_stray_left--;
+      end else begin
+        beat_pointer++;
+      end
     end
   end
 
@@ -562,6 +573,7 @@ module pechora_tb;
   bit ahb_error [int];
   bit ahb_aborted [int];
   logic [31:0] ahb_rdata [int];
+  realtime ahb_time [int];
 
   assign ahb_hready = select_dut ? ahb_hreadyout : (select_other ? other_ready : 1'b1);
 
@@ -570,6 +582,7 @@ module pechora_tb;
     ahb_error[id] = error;
     ahb_rdata[id] = rdata;
     ahb_aborted[id] = aborted;
+    ahb_time[id] = $realtime;
   endfunction
 
   always @(posedge fabric_clk) begin
@@ -759,6 +772,58 @@ module pechora_tb;
     if (value != 32'(expected_sym_misses)) fail($sformatf("SYM_MISSES %s is %0d, expected %0d", when, value, expected_sym_misses));
     reg_read(ADDR_IQ_DROPS, value);
     if (value != 32'(expected_iq_drops)) fail($sformatf("IQ_DROPS %s is %0d, expected %0d", when, value, expected_iq_drops));
+  endtask
+
+  // Fabric edges strictly between two times, the later one a fabric edge itself. The small offset
+  // absorbs rounding, so an edge that falls exactly on the earlier time is not counted.
+  function automatic int fabric_edges_between(realtime earlier, realtime later);
+    return int'($ceil((later - earlier) / FABRIC_PERIOD - 1.0e-6)) - 1;
+  endfunction
+
+  // A count reaches the fabric only through the status handshake, whose request passes two
+  // synchronizer flip-flops before the capture. So a read can show a stray beat's drop only when at
+  // least three fabric edges lie between the beat and the read.
+  task automatic check_drop_crossing(int base, int reads);
+    int first;
+    int changes = 0;
+    int early = 0;
+    int closest = 1000;
+    int last = base;
+    string first_early = "";
+    for (int k = 0; k < reads; k++) begin
+      int id = ahb_issue(1'b1, 2'b10, 1'b0, ADDR_ENC_DROPS, 3'd2, 32'd0, 0);
+      if (k == 0) first = id;
+    end
+    for (int id = first; id < first + reads; id++) ahb_wait(id);
+
+    for (int id = first; id < first + reads; id++) begin
+      int value = int'(ahb_rdata[id]);
+      int stray = value - base;
+      int edges;
+      if (ahb_error[id] || ahb_aborted[id]) begin
+        fail($sformatf("poll %0d of ENC_DROPS got no data", id - first));
+        continue;
+      end
+      if (value < last) fail($sformatf("ENC_DROPS went back from %0d to %0d", last, value));
+      if (value != last) changes++;
+      last = value;
+      if (stray <= 0) continue;
+      if (stray > strays_taken || stray > MAX_STRAYS || stray_taken[stray - 1] >= ahb_time[id]) begin
+        fail($sformatf("ENC_DROPS reads %0d before stray beat %0d was taken", value, stray));
+        continue;
+      end
+      edges = fabric_edges_between(stray_taken[stray - 1], ahb_time[id]);
+      if (edges < closest) closest = edges;
+      if (edges < 3) begin
+        if (early == 0)
+          first_early = $sformatf("ENC_DROPS reads %0d with %0d fabric edges after stray beat %0d was taken", value, edges, stray);
+        early++;
+      end
+    end
+    if (early > 0) fail($sformatf("%s, too soon for the status crossing (%0d such polls)", first_early, early));
+    if (changes < 20) fail($sformatf("ENC_DROPS changed only %0d times in %0d polls", changes, reads));
+    note($sformatf("status crossing: ENC_DROPS changed %0d times in %0d polls, at least %0d fabric edges after the beat",
+                   changes, reads, closest));
   endtask
 
   // symbol timing
@@ -987,8 +1052,9 @@ module pechora_tb;
     wait_drained();
     check_counters("after the three frames");
 
-    // stray beats until ENC_DROPS stops at its limit
+    // stray beats until ENC_DROPS stops at its limit, polled while the count climbs
     enc_stray_left = 65600;
+    check_drop_crossing(expected_enc_drops, 800);
     wait (enc_stray_left == 0);
     expected_enc_drops = 65535;
     check_counters("after 65,600 stray beats");
@@ -1048,7 +1114,7 @@ module pechora_tb;
     wait_segment();
 
     // the second frame trickles in so that the reset finds it half written
-    enc_gap_percent = 96;
+    enc_gap_percent = 98;
     enc_release(1);
     wait_core(MAP_CYCLES);
     record = take_record();
