@@ -68,6 +68,10 @@ with ``iq_data`` unchanged until the transfer, one sample a cycle with
 of the encoder inputs, both low during core reset), the AHB responses (zero-wait
 OKAY, the two-cycle ERROR, ``ahb_hrdata`` zero outside read data phases,
 ``ahb_hreadyout`` low during fabric reset) and the counters through AHB reads.
+A count must also not show in a read sooner than the status handshake can carry
+it. The request passes two synchronizer flip-flops before the fabric captures,
+so a read sees a beat's drop only when at least three fabric edges lie between
+the beat and the read. The bench checks this while stray beats stream in.
 A mismatch prints the period, the symbol, the sample and both values, and a
 run stops after six mismatching periods or ten errors.
 
@@ -105,7 +109,8 @@ rows refer to the design review (Pechora-OFDM design review).
    frames         three stray beats, a frame one beat short, a frame with a    R5, R11      beat without ``enc_first``,
                   surplus beat and one more after its end, layers of 756 and                full block, ``enc_first``
                   924 beats sent alternately, all 66 symbols compared, then                 while a block is short
-                  stray beats until ``ENC_DROPS`` stops at 65,535
+                  stray beats until ``ENC_DROPS`` stops at 65,535, polled
+                  every fabric cycle for the first 800 cycles
    idle           beats and strobes after long idle spells, a strobe while the R6           strobe while the engine is busy
                   engine is busy and the late symbol discarded
    reset_core     core reset while a period drains, a symbol runs and a frame  R3, R4, R6,  strobe during and in the first
@@ -127,6 +132,36 @@ rows refer to the design review (Pechora-OFDM design review).
                   slave
    ============== ============================================================ ============ ==============================
 
+Mutant survivors
+----------------
+
+The sign-off mutant check draws its mutants from the RTL text, and we answer a
+survivor with a better test wherever the ports can show it. The survivors below
+change nothing at the ports in a zero-delay RTL simulation, so no test can
+catch them and we leave them standing.
+
+.. table:: Survivors that the ports cannot show
+
+   ================================== ==========================================================
+   mutant                             why no port shows it
+   ================================== ==========================================================
+   ``write_pending`` stuck at 1 in    The mapper then repeats its last word whenever writes are
+   ``map_write`` (``mapper``)         allowed. Its word registers only load together with a new
+                                      pending write, so the repeat carries data that N already
+                                      holds, and N is rewritten in full before the flag rises.
+   engine clock gate enable forced    The engine clock also ticks while it is idle. Every
+   on (``transform_engine``)          pipeline has drained when ``symbol_active`` falls, and no
+                                      idle tick changes a register that a later operation reads
+                                      before loading it, so only the power changes.
+   ``drain_state[1]`` stuck at 0 in   The compare then differs only for state code 3, which the
+   ``fifo_push`` (``output_stage``)   drain sequence never takes.
+   ``iteration_access`` without       An illegal ``ITERATIONS`` write also enters the wait-state
+   ``!data_error``                    path, but the ERROR response already holds
+   (``ahb_registers``)                ``ahb_hreadyout`` low in its first cycle, and the second
+                                      cycle ends it as before. The range flag that it loads is
+                                      reloaded before any later use.
+   ================================== ==========================================================
+
 Running the bench
 -----------------
 
@@ -135,5 +170,5 @@ Running the bench
 ``design.json``, printing the verdict and the wall time of each run. It takes
 the SRAM model from the installed PDK and a functional model of the clock-gate
 cell from ``tb/models/sg13g2_slgcp_1.sv``, since the tool supplies both itself. All runs
-together take about 6 s on the RTL. ``make vectors`` writes the vectors
+together take about 10 s on the RTL. ``make vectors`` writes the vectors
 again after a change to the model or to the stimulus.
