@@ -3,7 +3,9 @@
 // then walk the 200 subcarriers in ascending order and write their words.
 // Walking in subcarrier order turns each layer's bit positions into one
 // ascending run of interleaver words, so a data subcarrier simply reads the
-// next 2 or 3 words and keeps bits s and 32 + s of each.
+// next 2 or 3 words and keeps bits s and 32 + s of each. Every point is staged
+// in a sample register and the roles are kept a step ahead, so the write word
+// loads from registers only.
 module mapper
   import pechora_pkg::*;
 (
@@ -30,34 +32,30 @@ module mapper
   output logic        map_done
 );
 
-  // reserved tones by subcarrier number
-  function automatic logic [7:0] reserved_carrier(input logic [4:0] index);
-    case (index)
-      5'd0:    reserved_carrier = 8'd3;
-      5'd1:    reserved_carrier = 8'd10;
-      5'd2:    reserved_carrier = 8'd19;
-      5'd3:    reserved_carrier = 8'd27;
-      5'd4:    reserved_carrier = 8'd33;
-      5'd5:    reserved_carrier = 8'd45;
-      5'd6:    reserved_carrier = 8'd51;
-      5'd7:    reserved_carrier = 8'd58;
-      5'd8:    reserved_carrier = 8'd70;
-      5'd9:    reserved_carrier = 8'd76;
-      5'd10:   reserved_carrier = 8'd84;
-      5'd11:   reserved_carrier = 8'd95;
-      5'd12:   reserved_carrier = 8'd104;
-      5'd13:   reserved_carrier = 8'd116;
-      5'd14:   reserved_carrier = 8'd121;
-      5'd15:   reserved_carrier = 8'd129;
-      5'd16:   reserved_carrier = 8'd141;
-      5'd17:   reserved_carrier = 8'd148;
-      5'd18:   reserved_carrier = 8'd155;
-      5'd19:   reserved_carrier = 8'd166;
-      5'd20:   reserved_carrier = 8'd174;
-      5'd21:   reserved_carrier = 8'd180;
-      5'd22:   reserved_carrier = 8'd192;
-      5'd23:   reserved_carrier = 8'd197;
-      default: reserved_carrier = 8'hFF;
+  function automatic logic [9:0] bitrev10(input logic [9:0] value);
+    for (int i = 0; i < 10; i++) begin
+      bitrev10[i] = value[9 - i];
+    end
+  endfunction
+
+  // Word w holds bins r and 512 + r, where r = bitrev10(2w). It lies outside
+  // the band unless r is 1 to 100 or 512 + r is 924 to 1023.
+  function automatic logic word_out_of_band(input logic [8:0] word_number);
+    logic [9:0] word_bin;
+    word_bin = bitrev10({word_number, 1'b0});
+    word_out_of_band = (word_bin == 10'd0) || (word_bin > 10'd100 && word_bin < 10'd412);
+  endfunction
+
+  // subcarrier roles, bit 1 for reference and bit 0 for reserved tone
+  function automatic logic [1:0] carrier_role(input logic [7:0] carrier_number);
+    case (carrier_number)
+      8'd12, 8'd37, 8'd62, 8'd87, 8'd112, 8'd137, 8'd162, 8'd187:
+        carrier_role = 2'b10;
+      8'd3, 8'd10, 8'd19, 8'd27, 8'd33, 8'd45, 8'd51, 8'd58, 8'd70, 8'd76, 8'd84, 8'd95,
+      8'd104, 8'd116, 8'd121, 8'd129, 8'd141, 8'd148, 8'd155, 8'd166, 8'd174, 8'd180, 8'd192, 8'd197:
+        carrier_role = 2'b01;
+      default:
+        carrier_role = 2'b00;
     endcase
   endfunction
 
@@ -84,12 +82,6 @@ module mapper
     endcase
   endfunction
 
-  function automatic logic [9:0] bitrev10(input logic [9:0] value);
-    for (int i = 0; i < 10; i++) begin
-      bitrev10[i] = value[9 - i];
-    end
-  endfunction
-
   logic gated_clk;
   logic gate_enable;
 
@@ -100,78 +92,74 @@ module mapper
     .gated_clk   (gated_clk)
   );
 
-  typedef enum logic [2:0] {
-    IDLE,
-    ZERO,
-    SCAN,
-    FETCH,
-    COLLECT,
-    FINISH,
-    HANDOFF
-  } state_t;
+  // one-hot sequencer steps
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] ZERO = 3'd1;
+  localparam logic [2:0] SCAN = 3'd2;
+  localparam logic [2:0] FETCH = 3'd3;
+  localparam logic [2:0] COLLECT = 3'd4;
+  localparam logic [2:0] EMIT = 3'd5;
+  localparam logic [2:0] FINISH = 3'd6;
+  localparam logic [2:0] HANDOFF = 3'd7;
+  localparam int STEPS = 8;
 
-  state_t state;
+  function automatic logic [STEPS-1:0] only(input logic [2:0] index);
+    only = '0;
+    only[index] = 1'b1;
+  endfunction
 
-  logic [4:0] symbol;
-  logic [8:0] word;
-  logic [7:0] carrier;
-  logic [9:0] bin;
-  logic [7:0] next_reference;
-  logic [2:0] reference_index;
-  logic [4:0] reserved_index;
-  logic [2:0] partition;
-  logic [4:0] offset;
-  logic [7:0] layer_word;
-  logic [1:0] reads_left;
-  logic [1:0] pairs;
-  logic       bits_ready;
-  logic [5:0] bits;
-  logic [7:0] reference_bits;
+  logic [STEPS-1:0] step;
+
+  logic [4:0]  symbol;
+  logic [8:0]  word;
+  logic        word_outside;
+  logic [7:0]  carrier;
+  logic [9:0]  bin;
+  logic        carrier_reference;
+  logic        carrier_reserved;
+  logic [2:0]  partition;
+  logic        level;
+  logic [4:0]  offset;
+  logic [7:0]  layer_word;
+  logic [1:0]  reads_left;
+  logic [1:0]  pairs;
+  logic        bits_ready;
+  logic [5:0]  bits;
+  logic [7:0]  reference_bits;
+  logic [31:0] sample;
 
   logic        write_pending;
   logic        write_allowed;
   logic        slot_free;
 
   logic        wake;
-  logic        is_reference;
-  logic        is_reserved;
-  logic        level;
+  logic        special;
   logic [1:0]  words_needed;
   logic [9:0]  position;
-  logic        last_carrier;
-  logic        out_of_band;
-  logic [9:0]  word_bin;
+  logic [7:0]  carrier_next;
   logic [9:0]  layer_beats;
   logic        issue;
   logic [1:0]  issue_mask;
   logic [15:0] data_i;
   logic [15:0] data_q;
-  logic [31:0] sample;
 
   assign write_allowed = engine_idle && !next_complete;
   assign map_write = write_pending && write_allowed;
   assign slot_free = !write_pending || write_allowed;
   assign wake = frame_ready && write_allowed;
 
-  // subcarrier role
-  assign is_reference = carrier == next_reference;
-  assign is_reserved = carrier == reserved_carrier(reserved_index);
-  assign level = frame_levels[partition];
+  // subcarrier role and level, all registered a step ahead
+  assign special = carrier_reference || carrier_reserved;
   assign words_needed = level ? 2'd3 : 2'd2;
   assign position = bitrev10(bin);
-  assign last_carrier = carrier == 8'd199;
-
-  // Word w holds bins r and 512 + r, where r = bitrev10(2w). It lies outside
-  // the band unless r is 1 to 100 or 512 + r is 924 to 1023.
-  assign word_bin = bitrev10({word, 1'b0});
-  assign out_of_band = (word_bin == 10'd0) || (word_bin > 10'd100 && word_bin < 10'd412);
+  assign carrier_next = carrier + 8'd1;
 
   // Block bit j = 64 m + 32 t + s exists when j / 16 is below the beats written.
   assign layer_beats = partition[2] ? frame_beats1 : frame_beats0;
   assign issue_mask[0] = {layer_word, 1'b0, symbol[4]} < layer_beats;
   assign issue_mask[1] = {layer_word, 1'b1, symbol[4]} < layer_beats;
 
-  assign issue = (state == SCAN && !is_reference && !is_reserved) || state == FETCH;
+  assign issue = (step[SCAN] && !special) || step[FETCH];
 
   // constellation point
   always_comb begin
@@ -182,34 +170,26 @@ module mapper
       data_i = qam16_level(bits[3:2]);
       data_q = qam16_level(bits[1:0]);
     end
-
-    if (state == COLLECT) begin
-      sample = {data_i, data_q};
-    end else if (is_reference && reference_bits[reference_index]) begin
-      sample = {16'(-REFERENCE_LEVEL), 16'd0};
-    end else if (is_reference) begin
-      sample = {16'(REFERENCE_LEVEL), 16'd0};
-    end else begin
-      sample = 32'd0;
-    end
   end
 
   // sequencer
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
+      step <= only(IDLE);
       symbol <= 5'd0;
       word <= 9'd0;
+      word_outside <= 1'b0;
       carrier <= 8'd0;
       bin <= 10'd0;
-      next_reference <= 8'd0;
-      reference_index <= 3'd0;
-      reserved_index <= 5'd0;
+      carrier_reference <= 1'b0;
+      carrier_reserved <= 1'b0;
       partition <= 3'd0;
+      level <= 1'b0;
       offset <= 5'd0;
       layer_word <= 8'd0;
       reads_left <= 2'd0;
       reference_bits <= 8'd0;
+      sample <= 32'd0;
       write_pending <= 1'b0;
       map_done <= 1'b0;
       frame_release <= 1'b0;
@@ -225,8 +205,8 @@ module mapper
         layer_word <= layer_word + 8'd1;
       end
 
-      case (state)
-        IDLE: begin
+      unique case (1'b1)
+        step[IDLE]: begin
           if (wake) begin
             // reference word of this symbol
             reference_bits[0] <= SYNC_PATTERN[symbol];
@@ -236,123 +216,136 @@ module mapper
 
             // walk from subcarrier 0 at bin 924
             word <= 9'd0;
+            word_outside <= word_out_of_band(9'd0);
             carrier <= 8'd0;
             bin <= 10'd924;
-            next_reference <= 8'd12;
-            reference_index <= 3'd0;
-            reserved_index <= 5'd0;
+            {carrier_reference, carrier_reserved} <= carrier_role(8'd0);
             partition <= 3'd0;
+            level <= frame_levels[0];
             offset <= 5'd0;
             layer_word <= 8'd0;
-            state <= ZERO;
+            sample <= 32'd0;
+            step <= only(ZERO);
           end
         end
 
-        ZERO: begin
+        step[ZERO]: begin
           if (slot_free) begin
-            if (out_of_band) begin
+            if (word_outside) begin
               write_pending <= 1'b1;
             end
             word <= word + 9'd1;
+            word_outside <= word_out_of_band(word + 9'd1);
             if (word == 9'd511) begin
-              state <= SCAN;
+              step <= only(SCAN);
             end
           end
         end
 
-        SCAN: begin
-          if (is_reference || is_reserved) begin
-            if (slot_free) begin
-              write_pending <= 1'b1;
-              carrier <= carrier + 8'd1;
-              bin <= (bin == 10'd1023) ? 10'd1 : bin + 10'd1;
-              if (is_reference) begin
-                next_reference <= next_reference + 8'd25;
-                reference_index <= reference_index + 3'd1;
-              end else begin
-                reserved_index <= reserved_index + 5'd1;
-              end
-              state <= last_carrier ? FINISH : SCAN;
+        step[SCAN]: begin
+          if (special) begin
+            if (carrier_reference && reference_bits[0]) begin
+              sample <= {16'(-REFERENCE_LEVEL), 16'd0};
+            end else if (carrier_reference) begin
+              sample <= {16'(REFERENCE_LEVEL), 16'd0};
+            end else begin
+              sample <= 32'd0;
             end
+            step <= only(EMIT);
           end else begin
             reads_left <= words_needed - 2'd1;
-            state <= FETCH;
+            step <= only(FETCH);
           end
         end
 
-        FETCH: begin
+        step[FETCH]: begin
           reads_left <= reads_left - 2'd1;
           if (reads_left == 2'd1) begin
-            state <= COLLECT;
+            step <= only(COLLECT);
           end
         end
 
-        COLLECT: begin
-          if (bits_ready && slot_free) begin
+        step[COLLECT]: begin
+          if (bits_ready) begin
+            sample <= {data_i, data_q};
+            step <= only(EMIT);
+          end
+        end
+
+        step[EMIT]: begin
+          if (slot_free) begin
             write_pending <= 1'b1;
-            carrier <= carrier + 8'd1;
+            carrier <= carrier_next;
             bin <= (bin == 10'd1023) ? 10'd1 : bin + 10'd1;
-            if (offset == 5'd20) begin
-              offset <= 5'd0;
-              partition <= partition + 3'd1;
-              if (partition == 3'd3) begin
-                layer_word <= 8'd0;
-              end
-            end else begin
-              offset <= offset + 5'd1;
+            {carrier_reference, carrier_reserved} <= carrier_role(carrier_next);
+            if (carrier_reference) begin
+              reference_bits <= reference_bits >> 1;
             end
-            state <= last_carrier ? FINISH : SCAN;
+            if (!special) begin
+              if (offset == 5'd20) begin
+                offset <= 5'd0;
+                partition <= partition + 3'd1;
+                level <= frame_levels[partition + 3'd1];
+                if (partition == 3'd3) begin
+                  layer_word <= 8'd0;
+                end
+              end else begin
+                offset <= offset + 5'd1;
+              end
+            end
+            step <= (carrier == 8'd199) ? only(FINISH) : only(SCAN);
           end
         end
 
-        FINISH: begin
+        step[FINISH]: begin
           if (slot_free) begin
             map_done <= 1'b1;
             frame_release <= symbol == 5'd31;
             symbol <= symbol + 5'd1;
-            state <= HANDOFF;
+            step <= only(HANDOFF);
           end
         end
 
         // We wait to see the flag rise, so that the next symbol never starts
         // on the flag or frame_ready as they were before map_done.
-        HANDOFF: begin
+        step[HANDOFF]: begin
           if (next_complete) begin
-            state <= IDLE;
+            step <= only(IDLE);
           end
         end
 
         default: begin
-          state <= IDLE;
+          step <= only(IDLE);
         end
       endcase
     end
   end
 
   // write word, held until the engine lets it through
-  logic load_zero;
-  logic load_carrier;
+  // The word has a clock gate of its own, because a load enable would fan out
+  // to all 73 bits. The load takes only registered flags and the handshake.
+  logic load;
+  logic word_clk;
 
-  assign load_zero = state == ZERO && slot_free && out_of_band;
-  assign load_carrier = slot_free && ((state == SCAN && (is_reference || is_reserved))
-                                      || (state == COLLECT && bits_ready));
+  assign load = slot_free && (step[EMIT] || (step[ZERO] && word_outside));
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       map_word <= 9'd0;
-    end else if (load_zero) begin
-      map_word <= word;
-    end else if (load_carrier) begin
-      map_word <= position[9:1];
+    end else begin
+      map_word <= step[ZERO] ? word : position[9:1];
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (load_zero) begin
-      map_data <= 64'd0;
-    end else if (load_carrier) begin
-      map_data <= position[0] ? {sample, 32'd0} : {32'd0, sample};
-    end
+  always_ff @(posedge word_clk) begin
+    map_data <= position[0] ? {sample, 32'd0} : {32'd0, sample};
   end
 
   // interleaver reads
@@ -396,7 +389,7 @@ module mapper
       pairs <= 2'd0;
       bits_ready <= 1'b0;
       bits <= 6'd0;
-    end else if (state == SCAN) begin
+    end else if (step[SCAN]) begin
       pairs <= 2'd0;
       bits_ready <= 1'b0;
     end else if (read_valid2) begin
@@ -406,6 +399,6 @@ module mapper
     end
   end
 
-  assign gate_enable = state != IDLE || wake;
+  assign gate_enable = !step[IDLE] || wake;
 
 endmodule

@@ -79,6 +79,8 @@ module output_stage
   logic         fifo_push;
   logic         period_finish;
   logic         cutoff;
+  logic         cutoff_counting;
+  logic [10:0]  remaining_less_one;
   logic [10:0]  cut_samples;
   logic         cut_drop;
   logic         arrival;
@@ -87,7 +89,6 @@ module output_stage
   assign slot_drop = queue_valid && slot_valid && !period_start;
 
   assign issue_room = {1'b0, in_flight} + fifo_count < 4'(FIFO_DEPTH);
-  assign cutoff = drain_state == DRAIN_ACTIVE && slot_valid && cutoff_timer == CUTOFF_LAST;
   assign issue = drain_state == DRAIN_ACTIVE && sample_index != PERIOD_LENGTH && issue_room && !cutoff;
   assign read_issue = issue && !period_zero && !sample_index[0];
 
@@ -96,8 +97,22 @@ module output_stage
   assign period_finish = drain_state == DRAIN_ACTIVE && fifo_pop && remaining == 11'd1;
 
   // samples still in the FIFO or not yet read are dropped at the cut-off
-  assign cut_samples = remaining - {10'd0, fifo_pop};
-  assign cut_drop = cutoff && !period_finish && cut_samples != 11'd0;
+  assign remaining_less_one = remaining - 11'd1;
+  assign cut_samples = fifo_pop ? remaining_less_one : remaining;
+  assign cut_drop = cutoff && !period_finish && (fifo_pop ? remaining != 11'd1 : remaining != 11'd0);
+
+  // The cut-off flag is registered a cycle ahead, because it gates the FIFO
+  // writes and we keep the timer compare away from that wide enable. It is
+  // high exactly while the timer reads the last count in an active period.
+  assign cutoff_counting = drain_state == DRAIN_ACTIVE && slot_valid && !cutoff;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cutoff <= 1'b0;
+    end else begin
+      cutoff <= cutoff_counting && !period_finish && cutoff_timer == CUTOFF_LAST - 11'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -160,7 +175,7 @@ module output_stage
         remaining <= remaining - 11'd1;
       end
 
-      if (drain_state == DRAIN_ACTIVE && slot_valid && !cutoff) begin
+      if (cutoff_counting) begin
         cutoff_timer <= cutoff_timer + 11'd1;
       end else begin
         cutoff_timer <= 11'd0;
@@ -226,7 +241,7 @@ module output_stage
 
   // sample tags
   // A: at the SRAM inputs, B: SRAM read, C: DOUT registered, D: sample and
-  // weight, E: products, then rounding into the FIFO.
+  // weight, E: partial products, F: rounded products into the FIFO.
   typedef struct packed {
     logic       lane;
     logic       zero;
@@ -243,6 +258,7 @@ module output_stage
   logic        valid_c;
   logic        valid_d;
   logic        valid_e;
+  logic        valid_f;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -251,6 +267,7 @@ module output_stage
       valid_c <= 1'b0;
       valid_d <= 1'b0;
       valid_e <= 1'b0;
+      valid_f <= 1'b0;
       in_flight <= 3'd0;
     end else begin
       valid_a <= issue;
@@ -258,11 +275,12 @@ module output_stage
       valid_c <= valid_b;
       valid_d <= valid_c;
       valid_e <= valid_d;
+      valid_f <= valid_e;
       in_flight <= in_flight + {2'd0, issue} - {2'd0, arrival};
     end
   end
 
-  assign arrival = valid_e;
+  assign arrival = valid_f;
 
   always_ff @(posedge clk) begin
     tag_a <= '{lane: sample_index[0],
@@ -278,7 +296,7 @@ module output_stage
   logic datapath_clk;
   logic datapath_busy;
 
-  assign datapath_busy = valid_b || valid_c || valid_d || valid_e;
+  assign datapath_busy = valid_b || valid_c || valid_d || valid_e || valid_f;
 
   clock_gate u_datapath_gate (
     .clk         (clk),
@@ -314,20 +332,34 @@ module output_stage
   end
 
   // taper products
-  logic signed [32:0] product_i;
-  logic signed [32:0] product_q;
+  // We multiply by the two weight bytes separately and add the halves in the
+  // next stage, because the whole 16 by 17 bit product missed the period
+  // after placement.
+  logic signed [24:0] product_high_i;
+  logic signed [24:0] product_low_i;
+  logic signed [24:0] product_high_q;
+  logic signed [24:0] product_low_q;
 
   always_ff @(posedge datapath_clk) begin
-    product_i <= sample_i * $signed({1'b0, weight});
-    product_q <= sample_q * $signed({1'b0, weight});
+    product_high_i <= sample_i * $signed({1'b0, weight[15:8]});
+    product_low_i <= sample_i * $signed({1'b0, weight[7:0]});
+    product_high_q <= sample_q * $signed({1'b0, weight[15:8]});
+    product_low_q <= sample_q * $signed({1'b0, weight[7:0]});
   end
 
   // rounding, (v * w + 16384) >> 15
+  logic signed [32:0] product_i;
+  logic signed [32:0] product_q;
   logic signed [15:0] rounded_i;
   logic signed [15:0] rounded_q;
 
-  assign rounded_i = 16'((product_i + 33'sd16384) >>> 15);
-  assign rounded_q = 16'((product_q + 33'sd16384) >>> 15);
+  assign product_i = (33'(product_high_i) <<< 8) + 33'(product_low_i) + 33'sd16384;
+  assign product_q = (33'(product_high_q) <<< 8) + 33'(product_low_q) + 33'sd16384;
+
+  always_ff @(posedge datapath_clk) begin
+    rounded_i <= 16'(product_i >>> 15);
+    rounded_q <= 16'(product_q >>> 15);
+  end
 
   // sample FIFO
   logic [31:0] fifo_data [FIFO_DEPTH];
@@ -358,15 +390,32 @@ module output_stage
   end
 
   // output register
+  // The sample takes a clock gate opened by the pop, because iq_ready reaches
+  // the pop late and a load enable would fan out to all 32 bits.
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (fifo_pop),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       iq_valid <= 1'b0;
-      iq_data <= 32'd0;
     end else if (fifo_pop) begin
       iq_valid <= 1'b1;
-      iq_data <= fifo_data[fifo_read_pointer];
     end else if (iq_ready) begin
       iq_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      iq_data <= 32'd0;
+    end else begin
+      iq_data <= fifo_data[fifo_read_pointer];
     end
   end
 

@@ -19,7 +19,7 @@ RTL_FILES := $(addprefix $(RTL_DIR)/, pechora_pkg.sv pechora_tables.sv sram_512x
 
 BENCH := $(WORK)/obj/frontend_bench
 
-.PHONY: test lint bench synth clean
+.PHONY: test lint bench synth timing clean
 
 test: lint $(BENCH)
 	$(PYTHON) frontend_check.py --bench $(BENCH) --work $(WORK)/cases --seed $(SEED)
@@ -45,5 +45,22 @@ synth:
 	    tee -o $(WORK)/synth/$$top.stat stat" > /dev/null || exit 1; \
 	done
 
+# Mapper timing loop: map to the slow corner cells without the ones the flow
+# leaves out, then hold every path from a register to arrive by TIMING_LIMIT.
+TIMING_LIMIT ?= 5.0
+DONT_USE := $(addprefix -dont_use ,sg13g2_mux4_1 *nand4* *nor4* *and4* *or4* sg13g2_a221oi_1 sg13g2_dlygate* \
+  sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_dlh* sg13g2_dll*)
+
+timing:
+	mkdir -p $(WORK)/timing
+	yosys -q -l $(WORK)/timing/mapper_synth.log -p "read_liberty -lib $(STDCELL_LIB); read_liberty -lib $(SRAM_LIB); \
+	  read_slang --top mapper $(RTL_FILES); synth -top mapper -flatten; rename -wire t:\$$_*DFF*; \
+	  dfflibmap -liberty $(STDCELL_LIB) $(DONT_USE); abc -liberty $(STDCELL_LIB) $(DONT_USE); \
+	  hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO; opt_clean -purge; autoname; \
+	  write_verilog -noattr -noexpr $(WORK)/timing/mapper.v" > /dev/null
+	NETLIST=$(WORK)/timing/mapper.v TOP=mapper LIMIT=$(TIMING_LIMIT) \
+	  sta -no_init -no_splash -exit timing.tcl | tee $(WORK)/timing/mapper.rpt
+	@grep -q '^TIMING PASS' $(WORK)/timing/mapper.rpt
+
 clean:
-	rm -rf $(WORK)/obj $(WORK)/cases $(WORK)/synth
+	rm -rf $(WORK)/obj $(WORK)/cases $(WORK)/synth $(WORK)/timing

@@ -16,7 +16,7 @@ MODELS := $(abspath ../../..)/tb/models/sg13g2_slgcp_1.sv $(SRAM_MODELS)/RM_IHPS
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 --threads 1 -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style
 export TMPDIR := /tmp
 
-.PHONY: all lint synth sim $(addprefix sim-,$(UNITS)) clean
+.PHONY: all lint synth sim timing $(addprefix sim-,$(UNITS)) clean
 
 all: lint synth sim
 
@@ -44,6 +44,23 @@ $(addprefix sim-,$(UNITS)): sim-%:
 	  $(WRAPPERS) $(MODELS) $(RTL)/$*.sv $(HERE)/$*_tb.sv > $(BUILD)/$*/build.log
 	$(BUILD)/$*/$*_tb | tee $(BUILD)/$*/run.log
 	@grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/$*/run.log
+
+# Output stage timing loop: map to the slow corner cells without the ones the
+# flow leaves out, then hold every path from a register to arrive by TIMING_LIMIT.
+TIMING_LIMIT ?= 5.0
+DONT_USE := $(addprefix -dont_use ,sg13g2_mux4_1 *nand4* *nor4* *and4* *or4* sg13g2_a221oi_1 sg13g2_dlygate* \
+  sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_dlh* sg13g2_dll*)
+
+timing:
+	@mkdir -p $(BUILD)/timing
+	yosys -q -l $(BUILD)/timing/output_stage_synth.log -p "read_liberty -lib $(STDCELL_LIB); \
+	  read_liberty -lib $(SRAM_LIB); read_slang $(WRAPPERS) $(RTL)/output_stage.sv --top output_stage; \
+	  synth -top output_stage -flatten; rename -wire t:\$$_*DFF*; dfflibmap -liberty $(STDCELL_LIB) $(DONT_USE); \
+	  abc -liberty $(STDCELL_LIB) $(DONT_USE); hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO; \
+	  opt_clean -purge; autoname; write_verilog -noattr -noexpr $(BUILD)/timing/output_stage.v" > /dev/null
+	NETLIST=$(BUILD)/timing/output_stage.v TOP=output_stage LIMIT=$(TIMING_LIMIT) \
+	  sta -no_init -no_splash -exit $(HERE)/timing.tcl | tee $(BUILD)/timing/output_stage.rpt
+	@grep -q '^TIMING PASS' $(BUILD)/timing/output_stage.rpt
 
 clean:
 	rm -rf $(BUILD)
