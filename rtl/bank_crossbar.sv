@@ -1,14 +1,11 @@
 // Word routing between the two word slots, the mapper and the four PAPR banks
 module bank_crossbar (
-  // reads of the sequencer
-  input  logic                 read,
-  input  logic [1:0][1:0]      read_bank,
-  input  logic [1:0][8:0]      read_address,
-
-  // writes of the lanes
-  input  logic                 write,
-  input  logic [1:0][1:0]      write_bank,
-  input  logic [1:0][8:0]      write_address,
+  // planned reads and writes, one entry per bank
+  input  logic [3:0]           read_hit,
+  input  logic [3:0][8:0]      read_address,
+  input  logic [3:0]           write_hit,
+  input  logic [3:0]           write_second,
+  input  logic [3:0][8:0]      write_address,
   input  logic [1:0][63:0]     write_data,
 
   // mapper writes
@@ -31,42 +28,29 @@ module bank_crossbar (
 
   // request routing
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    logic read_first;
-    logic read_second;
-    logic write_first;
-    logic write_second;
     logic map_hit;
 
-    assign read_first = read && read_bank[0] == 2'(bank);
-    assign read_second = read && read_bank[1] == 2'(bank);
-    assign write_first = write && write_bank[0] == 2'(bank);
-    assign write_second = write && write_bank[1] == 2'(bank);
     assign map_hit = map_write && map_bank == 2'(bank);
-
-    assign bank_request[bank] = read_first || read_second || write_first || write_second || map_hit;
-    assign bank_write[bank] = write_first || write_second || map_hit;
+    assign bank_request[bank] = read_hit[bank] || write_hit[bank] || map_hit;
+    assign bank_write[bank] = write_hit[bank] || map_hit;
 
     always_comb begin
-      if (read_first) begin
-        bank_address[bank] = read_address[0];
-      end else if (read_second) begin
-        bank_address[bank] = read_address[1];
-      end else if (write_first) begin
-        bank_address[bank] = write_address[0];
-      end else if (write_second) begin
-        bank_address[bank] = write_address[1];
+      if (read_hit[bank]) begin
+        bank_address[bank] = read_address[bank];
+      end else if (write_hit[bank]) begin
+        bank_address[bank] = write_address[bank];
       end else begin
         bank_address[bank] = map_address;
       end
     end
 
     always_comb begin
-      if (write_first) begin
-        bank_write_data[bank] = write_data[0];
-      end else if (write_second) begin
+      if (!write_hit[bank]) begin
+        bank_write_data[bank] = map_data;
+      end else if (write_second[bank]) begin
         bank_write_data[bank] = write_data[1];
       end else begin
-        bank_write_data[bank] = map_data;
+        bank_write_data[bank] = write_data[0];
       end
     end
   end

@@ -26,13 +26,12 @@ module bank_port (
     end
   end
 
+  // Address and data load every cycle, because an enable on 73 flip-flops
+  // would put the request decode behind a wide buffer tree. The SRAM looks at
+  // them only while enable_q is set.
   always_ff @(posedge clk) begin
-    if (request) begin
-      address_q <= address;
-    end
-    if (request && write) begin
-      data_q <= write_data;
-    end
+    address_q <= address;
+    data_q <= write_data;
   end
 
   sram_512x64 u_ram (

@@ -2,7 +2,8 @@
 // Each lane forms e = sat16(x - r), compares |e|^2 with T^2 and, for a sample
 // above the threshold, scales e by 1 - T/|e| from the reciprocal square root
 // table. The difference and the residue leave six cycles after the operands.
-// Between passes lane 0 squares the threshold for the next comparison.
+// While no pass sample is in the table stage, lane 0 squares the threshold for
+// the next comparison.
 module peak_unit #(
   parameter int LANES = 2
 ) (
@@ -32,10 +33,18 @@ module peak_unit #(
   logic [LANES-1:0][31:0] gain_product;
   logic                   square_in_table;
   logic                   square_in_product;
+  logic                   pass_difference;
+  logic                   pass_magnitude;
+
+  // pass flag alongside the samples
+  always_ff @(posedge clk) begin
+    pass_difference <= pass_active;
+    pass_magnitude <= pass_difference;
+  end
 
   // threshold square, from lane 0 while no pass runs
   always_ff @(posedge clk) begin
-    square_in_table <= !pass_active;
+    square_in_table <= !pass_magnitude;
     square_in_product <= square_in_table;
     if (square_in_product) begin
       threshold_squared <= gain_product[0];
@@ -99,7 +108,7 @@ module peak_unit #(
     assign table_index = aligned[2*pair +: 6];
 
     always_ff @(posedge clk) begin
-      table_value <= pass_active ? rsqrt(table_index) : threshold;
+      table_value <= pass_magnitude ? rsqrt(table_index) : threshold;
       pair3 <= pair;
       clipped3 <= magnitude > threshold_squared;
       e3_re <= e2_re;

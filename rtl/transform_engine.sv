@@ -1,10 +1,11 @@
 // Transform engine over the four PAPR banks.
 // The sequencer runs one operation at a time (an IFFT, an FFT, a clip pass or
-// the final pass) and issues one slot a cycle. A slot reads a word pair, the
-// butterflies or clip lanes process it, and the results are written back to
-// the same words nine cycles after the read, or ten with one butterfly, whose
-// two lanes take consecutive slots. A stage starts only after the last write
-// of the one before.
+// the final pass) and issues one slot a cycle. Three plan stages turn each slot
+// into its words, banks and addresses before it reaches the bank request
+// registers, so the bank inputs see only registered selects. A slot reads a
+// word pair, the butterflies or clip lanes process it, and the results are
+// written back to the same words nine cycles after the read, or ten with one
+// butterfly, whose two lanes take consecutive slots.
 module transform_engine #(
   parameter int BUTTERFLIES = pechora_pkg::BUTTERFLIES
 ) (
@@ -46,8 +47,8 @@ module transform_engine #(
 
   localparam int LANES = BUTTERFLIES;
   localparam int SLOTS_PER_GROUP = (BUTTERFLIES == 2) ? 1 : 2;
-  // A slot's read is in the bank request register one cycle after issue and
-  // its write ten cycles after issue.
+  // A slot's read is in the bank request register one cycle after it leaves
+  // the plan stages and its write ten cycles after.
   localparam int WRITE_DELAY = 9;
   localparam int DRAIN_CYCLES = 9;
 
@@ -119,57 +120,127 @@ module transform_engine #(
   logic [3:0]       stage;
   logic [9:0]       slot_counter;
   logic [3:0]       drain_counter;
-
-  // stage description
-  logic       transform;
-  logic       pass;
-  logic       final_pass;
-  logic       inverse;
-  logic       inner;
-  logic       gray_order;
-  logic [3:0] span_bit;
-  logic       scale;
-  logic       project;
-  logic       last_stage;
-  logic [9:0] slot_last;
-  logic [1:0] data_code;
-  logic [1:0] next_code;
-  logic [1:0] read_region [2];
-  logic [1:0] write_region [2];
+  logic             transform;
+  logic             last_stage;
+  logic [9:0]       slot_last;
 
   always_comb begin
     transform = operation == OP_IFFT_DATA || operation == OP_FFT_PARTNER || operation == OP_IFFT_PARTNER;
-    pass = !transform;
-    final_pass = operation == OP_FINAL;
+    last_stage = !transform || stage == 4'd9;
+    slot_last = transform ? 10'(256 * SLOTS_PER_GROUP - 1) : 10'(512 * SLOTS_PER_GROUP - 1);
+  end
+
+  // The ready flag is registered, because the controller's command registers
+  // sit behind it. It rises with the last drain cycle of the operation.
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= SEQUENCER_IDLE;
+      operation <= OP_IFFT_DATA;
+      zero_partner <= 1'b0;
+      stage <= 4'd0;
+      slot_counter <= 10'd0;
+      drain_counter <= 4'd0;
+      cmd_ready <= 1'b1;
+    end else begin
+      if (cmd_valid && cmd_ready) begin
+        state <= SEQUENCER_RUN;
+        operation <= cmd_operation;
+        zero_partner <= cmd_zero_partner;
+        stage <= 4'd0;
+        slot_counter <= 10'd0;
+        cmd_ready <= 1'b0;
+      end else begin
+        case (state)
+          SEQUENCER_RUN: begin
+            if (slot_counter == slot_last) begin
+              state <= SEQUENCER_DRAIN;
+              drain_counter <= 4'd0;
+              cmd_ready <= DRAIN_CYCLES == 1 && last_stage;
+            end else begin
+              slot_counter <= slot_counter + 10'd1;
+            end
+          end
+          SEQUENCER_DRAIN: begin
+            if (drain_counter != 4'(DRAIN_CYCLES - 1)) begin
+              drain_counter <= drain_counter + 4'd1;
+              cmd_ready <= drain_counter == 4'(DRAIN_CYCLES - 2) && last_stage;
+            end else if (!last_stage) begin
+              state <= SEQUENCER_RUN;
+              stage <= stage + 4'd1;
+              slot_counter <= 10'd0;
+            end else begin
+              state <= SEQUENCER_IDLE;
+            end
+          end
+          default: begin
+            cmd_ready <= 1'b1;
+          end
+        endcase
+      end
+    end
+  end
+
+  // stage description
+  typedef struct packed {
+    logic       transform;
+    logic       final_pass;
+    logic       inverse;
+    logic       inner;
+    logic       gray_order;
+    logic       scale;
+    logic       project;
+    logic       zero_partner;
+    logic [3:0] span_bit;
+    logic [1:0] read_region_first;
+    logic [1:0] read_region_second;
+    logic [1:0] write_region_first;
+    logic [1:0] write_region_second;
+  } slot_flags_t;
+
+  slot_flags_t issue_flags;
+  logic        gray_order;
+  logic        inverse;
+  logic        inner;
+  logic [3:0]  span_bit;
+  logic [1:0]  data_code;
+  logic [1:0]  next_code;
+
+  always_comb begin
     inverse = operation != OP_FFT_PARTNER;
     inner = transform && (inverse ? stage == 4'd0 : stage == 4'd9);
     span_bit = inverse ? stage - 4'd1 : 4'd8 - stage;
     gray_order = inner || span_bit == 4'd0;
-    scale = inverse ? stage >= 4'd2 : stage <= 4'd3;
-    project = operation == OP_IFFT_PARTNER && stage == 4'd0;
-    last_stage = pass || stage == 4'd9;
-    slot_last = transform ? 10'(256 * SLOTS_PER_GROUP - 1) : 10'(512 * SLOTS_PER_GROUP - 1);
     data_code = {1'b1, data_region};
     next_code = {1'b1, !data_region};
 
+    issue_flags.transform = transform;
+    issue_flags.final_pass = operation == OP_FINAL;
+    issue_flags.inverse = inverse;
+    issue_flags.inner = inner;
+    issue_flags.gray_order = gray_order;
+    issue_flags.scale = inverse ? stage >= 4'd2 : stage <= 4'd3;
+    issue_flags.project = operation == OP_IFFT_PARTNER && stage == 4'd0;
+    issue_flags.zero_partner = zero_partner;
+    issue_flags.span_bit = span_bit;
+
     case (operation)
       OP_IFFT_DATA: begin
-        read_region[0] = stage == 4'd0 ? data_code : REGION_W;
-        read_region[1] = stage == 4'd0 ? data_code : REGION_W;
-        write_region[0] = REGION_W;
-        write_region[1] = REGION_W;
+        issue_flags.read_region_first = stage == 4'd0 ? data_code : REGION_W;
+        issue_flags.read_region_second = stage == 4'd0 ? data_code : REGION_W;
+        issue_flags.write_region_first = REGION_W;
+        issue_flags.write_region_second = REGION_W;
       end
       OP_FFT_PARTNER, OP_IFFT_PARTNER: begin
-        read_region[0] = REGION_P;
-        read_region[1] = REGION_P;
-        write_region[0] = REGION_P;
-        write_region[1] = REGION_P;
+        issue_flags.read_region_first = REGION_P;
+        issue_flags.read_region_second = REGION_P;
+        issue_flags.write_region_first = REGION_P;
+        issue_flags.write_region_second = REGION_P;
       end
       default: begin
-        read_region[0] = REGION_W;
-        read_region[1] = REGION_P;
-        write_region[0] = REGION_W;
-        write_region[1] = REGION_P;
+        issue_flags.read_region_first = REGION_W;
+        issue_flags.read_region_second = REGION_P;
+        issue_flags.write_region_first = REGION_W;
+        issue_flags.write_region_second = REGION_P;
       end
     endcase
   end
@@ -193,127 +264,173 @@ module transform_engine #(
     return {base | (9'd1 << position), base};
   endfunction
 
-  assign cmd_ready = state == SEQUENCER_IDLE
-                  || (state == SEQUENCER_DRAIN && drain_counter == 4'(DRAIN_CYCLES - 1) && last_stage);
+  // plan stage 1, slot number and stage description
+  logic        plan1_valid;
+  logic        plan1_half;
+  logic        plan1_end;
+  logic [8:0]  plan1_index;
+  slot_flags_t plan1_flags;
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= SEQUENCER_IDLE;
-      operation <= OP_IFFT_DATA;
-      zero_partner <= 1'b0;
-      stage <= 4'd0;
-      slot_counter <= 10'd0;
-      drain_counter <= 4'd0;
+      plan1_valid <= 1'b0;
+      plan1_end <= 1'b0;
     end else begin
-      if (cmd_valid && cmd_ready) begin
-        state <= SEQUENCER_RUN;
-        operation <= cmd_operation;
-        zero_partner <= cmd_zero_partner;
-        stage <= 4'd0;
-        slot_counter <= 10'd0;
-      end else begin
-        case (state)
-          SEQUENCER_RUN: begin
-            if (slot_counter == slot_last) begin
-              state <= SEQUENCER_DRAIN;
-              drain_counter <= 4'd0;
-            end else begin
-              slot_counter <= slot_counter + 10'd1;
-            end
-          end
-          SEQUENCER_DRAIN: begin
-            if (drain_counter != 4'(DRAIN_CYCLES - 1)) begin
-              drain_counter <= drain_counter + 4'd1;
-            end else if (!last_stage) begin
-              state <= SEQUENCER_RUN;
-              stage <= stage + 4'd1;
-              slot_counter <= 10'd0;
-            end else begin
-              state <= SEQUENCER_IDLE;
-            end
-          end
-          default: begin
-          end
-        endcase
-      end
+      plan1_valid <= state == SEQUENCER_RUN;
+      plan1_end <= state == SEQUENCER_RUN && last_stage && slot_counter == slot_last;
     end
   end
 
-  // slot issue
-  logic            issue_valid;
-  logic            issue_half;
-  logic            issue_last;
-  logic [8:0]      issue_index;
-  logic            issue_read;
-  logic [1:0][8:0] issue_words;
-  logic [1:0][1:0] issue_bank;
-  logic [1:0][8:0] issue_address;
+  always_ff @(posedge engine_clk) begin
+    if (SLOTS_PER_GROUP == 2) begin
+      plan1_index <= slot_counter[9:1];
+      plan1_half <= slot_counter[0];
+    end else begin
+      plan1_index <= slot_counter[8:0];
+      plan1_half <= 1'b0;
+    end
+    plan1_flags <= issue_flags;
+  end
+
+  // plan stage 2, words
+  logic            plan2_valid;
+  logic            plan2_half;
+  logic            plan2_end;
+  logic [8:0]      plan2_index;
+  logic [1:0][8:0] plan2_words;
+  slot_flags_t     plan2_flags;
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan2_valid <= 1'b0;
+      plan2_end <= 1'b0;
+    end else begin
+      plan2_valid <= plan1_valid;
+      plan2_end <= plan1_end;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    plan2_half <= plan1_half;
+    plan2_index <= plan1_index;
+    plan2_words <= slot_words(plan1_index, plan1_flags.transform, plan1_flags.gray_order, plan1_flags.span_bit);
+    plan2_flags <= plan1_flags;
+  end
+
+  // plan stage 3, read banks and addresses
+  logic [1:0][1:0] plan2_bank;
+  logic [1:0][8:0] plan2_address;
+  logic            plan2_read;
 
   always_comb begin
-    issue_valid = state == SEQUENCER_RUN;
-    issue_last = last_stage && slot_counter == slot_last;
-    if (SLOTS_PER_GROUP == 2) begin
-      issue_index = slot_counter[9:1];
-      issue_half = slot_counter[0];
-    end else begin
-      issue_index = slot_counter[8:0];
-      issue_half = 1'b0;
-    end
-    issue_read = issue_valid && !issue_half;
-    issue_words = slot_words(issue_index, transform, gray_order, span_bit);
-    issue_bank[0] = bank_of(issue_words[0], read_region[0]);
-    issue_bank[1] = bank_of(issue_words[1], read_region[1]);
-    issue_address[0] = {read_region[0], issue_words[0][8:2]};
-    issue_address[1] = {read_region[1], issue_words[1][8:2]};
+    plan2_read = plan2_valid && !plan2_half;
+    plan2_bank[0] = bank_of(plan2_words[0], plan2_flags.read_region_first);
+    plan2_bank[1] = bank_of(plan2_words[1], plan2_flags.read_region_second);
+    plan2_address[0] = {plan2_flags.read_region_first, plan2_words[0][8:2]};
+    plan2_address[1] = {plan2_flags.read_region_second, plan2_words[1][8:2]};
   end
 
-  // slot pipeline, index n is n cycles after issue
-  logic            slot_valid [1:WRITE_DELAY];
-  logic            slot_half [1:WRITE_DELAY];
-  logic            slot_end [1:WRITE_DELAY];
-  logic [8:0]      slot_index [1:WRITE_DELAY];
-  logic [1:0][1:0] slot_bank [1:3];
+  // slot pipeline, index n is n cycles after the bank request cycle
+  logic            slot_valid [0:WRITE_DELAY];
+  logic            slot_half [0:WRITE_DELAY];
+  logic            slot_end [0:WRITE_DELAY];
+  logic [8:0]      slot_index [0:WRITE_DELAY];
+  logic [1:0][8:0] slot_word [0:WRITE_DELAY];
+  slot_flags_t     slot_flags [0:WRITE_DELAY];
+  logic [1:0][1:0] slot_bank [0:3];
+  logic [3:0]      read_hit;
+  logic [3:0][8:0] read_address;
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int delay = 1; delay <= WRITE_DELAY; delay++) begin
+      for (int delay = 0; delay <= WRITE_DELAY; delay++) begin
         slot_valid[delay] <= 1'b0;
         slot_end[delay] <= 1'b0;
       end
+      read_hit <= 4'd0;
     end else begin
-      slot_valid[1] <= issue_valid;
-      slot_end[1] <= issue_valid && issue_last;
-      for (int delay = 2; delay <= WRITE_DELAY; delay++) begin
+      slot_valid[0] <= plan2_valid;
+      slot_end[0] <= plan2_end;
+      for (int delay = 1; delay <= WRITE_DELAY; delay++) begin
         slot_valid[delay] <= slot_valid[delay - 1];
         slot_end[delay] <= slot_end[delay - 1];
+      end
+      for (int bank = 0; bank < 4; bank++) begin
+        read_hit[bank] <= plan2_read && (plan2_bank[0] == 2'(bank) || plan2_bank[1] == 2'(bank));
       end
     end
   end
 
   always_ff @(posedge engine_clk) begin
-    slot_half[1] <= issue_half;
-    slot_index[1] <= issue_index;
-    slot_bank[1] <= issue_bank;
-    for (int delay = 2; delay <= WRITE_DELAY; delay++) begin
+    slot_half[0] <= plan2_half;
+    slot_index[0] <= plan2_index;
+    slot_word[0] <= plan2_words;
+    slot_flags[0] <= plan2_flags;
+    slot_bank[0] <= plan2_bank;
+    for (int bank = 0; bank < 4; bank++) begin
+      read_address[bank] <= plan2_bank[1] == 2'(bank) ? plan2_address[1] : plan2_address[0];
+    end
+    for (int delay = 1; delay <= WRITE_DELAY; delay++) begin
       slot_half[delay] <= slot_half[delay - 1];
       slot_index[delay] <= slot_index[delay - 1];
+      slot_word[delay] <= slot_word[delay - 1];
+      slot_flags[delay] <= slot_flags[delay - 1];
     end
-    for (int delay = 2; delay <= 3; delay++) begin
+    for (int delay = 1; delay <= 3; delay++) begin
       slot_bank[delay] <= slot_bank[delay - 1];
     end
   end
 
-  // banks and crossbar
+  // write plan, one cycle ahead of the write routing
+  logic            plan_complete;
+  logic            plan_write;
+  logic [1:0][1:0] plan_bank;
+  logic [1:0][8:0] plan_address;
+  logic            group_complete;
   logic            write_valid;
-  logic [1:0][8:0] write_words;
   logic [1:0][1:0] write_bank;
-  logic [1:0][8:0] write_address;
+  logic [3:0]      write_hit;
+  logic [3:0]      write_second;
+  logic [3:0][8:0] write_address;
+
+  always_comb begin
+    plan_complete = slot_valid[WRITE_DELAY - 1] && (SLOTS_PER_GROUP == 1 || slot_half[WRITE_DELAY - 1]);
+    plan_write = plan_complete && !slot_flags[WRITE_DELAY - 1].final_pass;
+    plan_bank[0] = bank_of(slot_word[WRITE_DELAY - 1][0], slot_flags[WRITE_DELAY - 1].write_region_first);
+    plan_bank[1] = bank_of(slot_word[WRITE_DELAY - 1][1], slot_flags[WRITE_DELAY - 1].write_region_second);
+    plan_address[0] = {slot_flags[WRITE_DELAY - 1].write_region_first, slot_word[WRITE_DELAY - 1][0][8:2]};
+    plan_address[1] = {slot_flags[WRITE_DELAY - 1].write_region_second, slot_word[WRITE_DELAY - 1][1][8:2]};
+  end
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_complete <= 1'b0;
+      write_valid <= 1'b0;
+      write_hit <= 4'd0;
+    end else begin
+      group_complete <= plan_complete;
+      write_valid <= plan_write;
+      for (int bank = 0; bank < 4; bank++) begin
+        write_hit[bank] <= plan_write && (plan_bank[0] == 2'(bank) || plan_bank[1] == 2'(bank));
+      end
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    write_bank <= plan_bank;
+    for (int bank = 0; bank < 4; bank++) begin
+      write_second[bank] <= plan_bank[1] == 2'(bank);
+      write_address[bank] <= plan_bank[1] == 2'(bank) ? plan_address[1] : plan_address[0];
+    end
+  end
+
+  // banks and crossbar
   logic [1:0][63:0] write_data;
-  logic [1:0]      map_bank;
-  logic [8:0]      map_address;
-  logic [3:0]      bank_request;
-  logic [3:0]      bank_write;
-  logic [3:0][8:0] bank_address;
+  logic [1:0]       map_bank;
+  logic [8:0]       map_address;
+  logic [3:0]       bank_request;
+  logic [3:0]       bank_write;
+  logic [3:0][8:0]  bank_address;
   logic [3:0][63:0] bank_write_data;
   logic [3:0][63:0] bank_read_data;
   logic [1:0][63:0] slot_data;
@@ -322,11 +439,10 @@ module transform_engine #(
   assign map_address = {next_code, map_word[8:2]};
 
   bank_crossbar u_crossbar (
-    .read            (issue_read),
-    .read_bank       (issue_bank),
-    .read_address    (issue_address),
-    .write           (write_valid),
-    .write_bank      (write_bank),
+    .read_hit        (read_hit),
+    .read_address    (read_address),
+    .write_hit       (write_hit),
+    .write_second    (write_second),
     .write_address   (write_address),
     .write_data      (write_data),
     .map_write       (map_write),
@@ -390,15 +506,19 @@ module transform_engine #(
   logic [LANES-1:0][31:0] difference;
   logic [LANES-1:0][31:0] residue;
   logic [LANES-1:0][63:0] lane_result;
+  logic                   pass_result;
+  logic                   inner_result;
+
+  assign pass_result = !slot_flags[WRITE_DELAY].transform;
+  assign inner_result = slot_flags[WRITE_DELAY].inner;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic                 twiddle_lane;
     logic                 operand_lane;
-    logic [8:0]           twiddle_base;
+    logic                 keep_lane;
     logic [9:0]           twiddle_sample;
     logic [9:0]           twiddle_mask;
     logic [8:0]           twiddle_index;
-    logic [1:0][8:0]      inner_words;
     logic [8:0]           inner_word;
     logic                 keep_a;
     logic                 keep_b;
@@ -410,16 +530,16 @@ module transform_engine #(
     logic signed [15:0]   sine;
 
     // With one butterfly the two lanes of a group follow each other.
-    assign twiddle_lane = (SLOTS_PER_GROUP == 2) ? slot_half[2] : 1'(lane);
+    assign twiddle_lane = (SLOTS_PER_GROUP == 2) ? slot_half[1] : 1'(lane);
+    assign keep_lane = (SLOTS_PER_GROUP == 2) ? slot_half[2] : 1'(lane);
     assign operand_lane = (SLOTS_PER_GROUP == 2) ? slot_half[3] : 1'(lane);
 
     // twiddle index t = (s mod h) << (8 - log2(h / 2)) for sample s
     always_comb begin
-      twiddle_base = insert_zero(slot_index[2][7:0], span_bit);
-      twiddle_sample = {twiddle_base, twiddle_lane};
-      twiddle_mask = (10'd2 << span_bit) - 10'd1;
-      twiddle_index = 9'((twiddle_sample & twiddle_mask) << (4'd8 - span_bit));
-      if (inner) begin
+      twiddle_sample = {slot_word[1][0], twiddle_lane};
+      twiddle_mask = (10'd2 << slot_flags[1].span_bit) - 10'd1;
+      twiddle_index = 9'((twiddle_sample & twiddle_mask) << (4'd8 - slot_flags[1].span_bit));
+      if (slot_flags[1].inner) begin
         twiddle_index = 9'd0;
       end
     end
@@ -427,30 +547,34 @@ module transform_engine #(
     twiddle_rom u_twiddle (
       .clk       (engine_clk),
       .index     (twiddle_index),
-      .conjugate (!inverse),
+      .conjugate (!slot_flags[1].inverse),
       .cosine    (cosine),
       .sine      (sine)
     );
 
+    // reserved tones of the inner word, for the projection
+    assign inner_word = keep_lane ? slot_word[2][1] : slot_word[2][0];
+
+    always_ff @(posedge engine_clk) begin
+      keep_a <= reserved_position({inner_word, 1'b0});
+      keep_b <= reserved_position({inner_word, 1'b1});
+    end
+
     // operands from the word slots
     always_comb begin
-      inner_words = slot_words(slot_index[3], 1'b1, 1'b1, 4'd0);
-      inner_word = operand_lane ? inner_words[1] : inner_words[0];
-      keep_a = reserved_position({inner_word, 1'b0});
-      keep_b = reserved_position({inner_word, 1'b1});
       inner_a = operand_lane ? slot_data[1][31:0] : slot_data[0][31:0];
       inner_b = operand_lane ? slot_data[1][63:32] : slot_data[0][63:32];
       outer_a = operand_lane ? slot_data[0][63:32] : slot_data[0][31:0];
       outer_b = operand_lane ? slot_data[1][63:32] : slot_data[1][31:0];
-      lane_a[lane] = inner ? inner_a : outer_a;
-      lane_b[lane] = inner ? inner_b : outer_b;
+      lane_a[lane] = slot_flags[3].inner ? inner_a : outer_a;
+      lane_b[lane] = slot_flags[3].inner ? inner_b : outer_b;
     end
 
     butterfly u_butterfly (
       .clk       (engine_clk),
-      .inverse   (inverse),
-      .project   (project),
-      .scale     (scale),
+      .inverse   (slot_flags[3].inverse),
+      .project   (slot_flags[3].project),
+      .scale     (slot_flags[3].scale),
       .operand_a (lane_a[lane]),
       .operand_b (lane_b[lane]),
       .keep_a    (keep_a),
@@ -461,15 +585,15 @@ module transform_engine #(
       .result_b  (result_b[lane])
     );
 
-    assign lane_result[lane] = pass ? {residue[lane], difference[lane]} : {result_b[lane], result_a[lane]};
+    assign lane_result[lane] = pass_result ? {residue[lane], difference[lane]} : {result_b[lane], result_a[lane]};
   end
 
   peak_unit #(
     .LANES (LANES)
   ) u_peak (
     .clk          (engine_clk),
-    .pass_active  (pass),
-    .zero_partner (zero_partner),
+    .pass_active  (slot_valid[3] && !slot_flags[3].transform),
+    .zero_partner (slot_flags[3].zero_partner),
     .threshold    (symbol_threshold),
     .sample_x     (lane_a),
     .sample_r     (lane_b),
@@ -494,19 +618,9 @@ module transform_engine #(
 
   // The write routing sits in front of the bank request register and has no
   // register stage of its own, because the clip lanes use that cycle for their
-  // last product.
-  logic group_complete;
-
-  assign group_complete = slot_valid[WRITE_DELAY] && (SLOTS_PER_GROUP == 1 || slot_half[WRITE_DELAY]);
-
+  // last product. Its selects come from the write plan registers.
   always_comb begin
-    write_valid = group_complete && !final_pass;
-    write_words = slot_words(slot_index[WRITE_DELAY], transform, gray_order, span_bit);
-    write_bank[0] = bank_of(write_words[0], write_region[0]);
-    write_bank[1] = bank_of(write_words[1], write_region[1]);
-    write_address[0] = {write_region[0], write_words[0][8:2]};
-    write_address[1] = {write_region[1], write_words[1][8:2]};
-    if (inner) begin
+    if (inner_result) begin
       write_data[0] = group_result[0];
       write_data[1] = group_result[1];
     end else begin
@@ -516,18 +630,22 @@ module transform_engine #(
   end
 
   // output buffer writes and operation end
+  logic final_result;
+
+  assign final_result = slot_flags[WRITE_DELAY].final_pass;
+
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       ob_write <= 1'b0;
       cmd_done <= 1'b0;
     end else begin
-      ob_write <= group_complete && final_pass;
+      ob_write <= group_complete && final_result;
       cmd_done <= slot_valid[WRITE_DELAY] && slot_end[WRITE_DELAY];
     end
   end
 
   always_ff @(posedge engine_clk) begin
-    if (group_complete && final_pass) begin
+    if (group_complete && final_result) begin
       ob_buffer <= symbol_buffer;
       ob_address <= slot_index[WRITE_DELAY];
       ob_data <= {group_result[1][31:0], group_result[0][31:0]};
@@ -542,13 +660,18 @@ module transform_engine #(
   logic read_write_collision;
   logic map_collision;
 
+  logic            request_read;
+  logic [1:0][1:0] request_bank;
+
   always_comb begin
-    read_pair_collision = issue_read && issue_bank[0] == issue_bank[1];
+    request_read = slot_valid[0] && !slot_half[0];
+    request_bank = slot_bank[0];
+    read_pair_collision = request_read && request_bank[0] == request_bank[1];
     write_pair_collision = write_valid && write_bank[0] == write_bank[1];
-    read_write_collision = issue_read && write_valid
-                        && (issue_bank[0] == write_bank[0] || issue_bank[0] == write_bank[1]
-                         || issue_bank[1] == write_bank[0] || issue_bank[1] == write_bank[1]);
-    map_collision = map_write && (symbol_active || issue_read || write_valid);
+    read_write_collision = request_read && write_valid
+                        && (request_bank[0] == write_bank[0] || request_bank[0] == write_bank[1]
+                         || request_bank[1] == write_bank[0] || request_bank[1] == write_bank[1]);
+    map_collision = map_write && (symbol_active || request_read || write_valid);
   end
 
   always @(posedge engine_clk) begin

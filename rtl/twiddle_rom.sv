@@ -1,4 +1,4 @@
-// Twiddle pair C(t), S(t) for t = 0 to 511, three cycles after the index
+// Twiddle pair C(t), S(t) for t = 0 to 511, four cycles after the index
 module twiddle_rom (
   input  logic               clk,
   input  logic [8:0]         index,
@@ -13,6 +13,8 @@ module twiddle_rom (
   logic        conjugate_q;
   logic [8:0]  cosine_index;
   logic [8:0]  sine_index;
+  logic        cosine_folded_negative;
+  logic        sine_folded_negative;
   logic [14:0] cosine_magnitude;
   logic [14:0] sine_magnitude;
   logic        cosine_negative;
@@ -24,22 +26,24 @@ module twiddle_rom (
   end
 
   // fold into the first quadrant
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (index_q <= 9'd256) begin
-      cosine_index = index_q;
-      sine_index = 9'd256 - index_q;
+      cosine_index <= index_q;
+      sine_index <= 9'd256 - index_q;
     end else begin
-      cosine_index = 9'd0 - index_q;
-      sine_index = index_q - 9'd256;
+      cosine_index <= 9'd0 - index_q;
+      sine_index <= index_q - 9'd256;
     end
+    cosine_folded_negative <= index_q > 9'd256;
+    sine_folded_negative <= conjugate_q;
   end
 
   // table lookup
   always_ff @(posedge clk) begin
     cosine_magnitude <= twiddle_cos(cosine_index);
     sine_magnitude <= twiddle_cos(sine_index);
-    cosine_negative <= index_q > 9'd256;
-    sine_negative <= conjugate_q;
+    cosine_negative <= cosine_folded_negative;
+    sine_negative <= sine_folded_negative;
   end
 
   // signs

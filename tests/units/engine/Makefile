@@ -20,7 +20,7 @@ RTL_FILES := $(addprefix $(RTL_DIR)/, pechora_pkg.sv pechora_tables.sv sram_512x
 
 BUTTERFLY_COUNTS := 2 1
 
-.PHONY: test lint synth $(addprefix test-,$(BUTTERFLY_COUNTS)) clean
+.PHONY: test lint synth timing $(addprefix test-,$(BUTTERFLY_COUNTS)) clean
 
 test: lint $(addprefix test-,$(BUTTERFLY_COUNTS))
 
@@ -54,5 +54,42 @@ synth:
 	  read_liberty -lib $(SRAM_LIB); read_slang -D SYNTHESIS --top symbol_controller $(RTL_FILES); \
 	  synth -top symbol_controller; check -assert; stat" > /dev/null
 
+# Unplaced timing at the slow corner on the approved cells. Every register path
+# must arrive within MAX_ARRIVAL, which leaves the rest of the period for wire,
+# fanout buffering and placement.
+MAX_ARRIVAL ?= 5.0
+MAX_FANOUT ?= 32
+REMOVED_CELLS := sg13g2_mux4_1 *nand4* *nor4* *and4* *or4* sg13g2_a221oi_1 sg13g2_dlygate* sg13g2_ebufn* \
+  sg13g2_einvn* sg13g2_sighold sg13g2_dlh* sg13g2_dll*
+DONT_USE := $(foreach cell,$(REMOVED_CELLS),-dont_use $(cell))
+TIMING_UNITS := transform_engine_b2 transform_engine_b1 symbol_controller
+
+timing: $(addprefix $(WORK)/timing/,$(addsuffix .rpt,$(TIMING_UNITS)))
+	status=0; \
+	for unit in $(TIMING_UNITS); do \
+	  echo "== $$unit"; \
+	  $(PYTHON) timing_summary.py $(WORK)/timing/$$unit.rpt --max-arrival $(MAX_ARRIVAL) \
+	    --max-fanout $(MAX_FANOUT) || status=1; \
+	done; \
+	exit $$status
+
+$(WORK)/timing/%.rpt: $(WORK)/timing/%.v timing.tcl
+	NETLIST=$< TOP=$(if $(findstring transform_engine,$*),transform_engine,$*) REPORT=$@ \
+	  sta -no_splash -exit timing.tcl > $(WORK)/timing/$*.sta.log
+
+$(WORK)/timing/transform_engine_b%.v: $(RTL_FILES)
+	mkdir -p $(WORK)/timing
+	yosys -q -l $(WORK)/timing/transform_engine_b$*.log -p "read_liberty -lib $(STDCELL_LIB); \
+	  read_liberty -lib $(SRAM_LIB); read_slang -D SYNTHESIS -G BUTTERFLIES=$* --top transform_engine \
+	  $(RTL_FILES); synth -top transform_engine -flatten; dfflibmap -liberty $(STDCELL_LIB) $(DONT_USE); \
+	  abc -liberty $(STDCELL_LIB) $(DONT_USE); opt_clean; write_verilog -noattr $@" > /dev/null
+
+$(WORK)/timing/symbol_controller.v: $(RTL_FILES)
+	mkdir -p $(WORK)/timing
+	yosys -q -l $(WORK)/timing/symbol_controller.log -p "read_liberty -lib $(STDCELL_LIB); \
+	  read_liberty -lib $(SRAM_LIB); read_slang -D SYNTHESIS --top symbol_controller $(RTL_FILES); \
+	  synth -top symbol_controller -flatten; dfflibmap -liberty $(STDCELL_LIB) $(DONT_USE); \
+	  abc -liberty $(STDCELL_LIB) $(DONT_USE); opt_clean; write_verilog -noattr $@" > /dev/null
+
 clean:
-	rm -rf $(WORK)/b1 $(WORK)/b2 $(WORK)/generic
+	rm -rf $(WORK)/b1 $(WORK)/b2 $(WORK)/generic $(WORK)/timing

@@ -201,7 +201,7 @@ def symbol_schedule(butterflies, iterations):
     slots = 1 if butterflies == 2 else 2
     stage = 256 * slots + 9
     pass_cycles = 512 * slots + 9
-    return 3 + 10 * stage + iterations * (pass_cycles + 20 * stage) + pass_cycles
+    return 6 + 10 * stage + iterations * (pass_cycles + 20 * stage) + pass_cycles
 
 
 def check_run(events, data, starts, butterflies, results, corrupt=False):
