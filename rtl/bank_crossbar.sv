@@ -4,7 +4,7 @@ module bank_crossbar (
   input  logic [3:0]           read_hit,
   input  logic [3:0][8:0]      read_address,
   input  logic [3:0]           write_hit,
-  input  logic [3:0]           write_second,
+  input  logic [3:0][3:0]      write_second,
   input  logic [3:0][8:0]      write_address,
   input  logic [1:0][63:0]     write_data,
 
@@ -44,13 +44,16 @@ module bank_crossbar (
       end
     end
 
+    // one copy of the word select per 16 data bits
     always_comb begin
-      if (!write_hit[bank]) begin
-        bank_write_data[bank] = map_data;
-      end else if (write_second[bank]) begin
-        bank_write_data[bank] = write_data[1];
-      end else begin
-        bank_write_data[bank] = write_data[0];
+      for (int part = 0; part < 4; part++) begin
+        if (!write_hit[bank]) begin
+          bank_write_data[bank][16*part +: 16] = map_data[16*part +: 16];
+        end else if (write_second[bank][part]) begin
+          bank_write_data[bank][16*part +: 16] = write_data[1][16*part +: 16];
+        end else begin
+          bank_write_data[bank][16*part +: 16] = write_data[0][16*part +: 16];
+        end
       end
     end
   end

@@ -383,6 +383,15 @@ module mapper
     read_mask2 <= read_mask1;
   end
 
+  // One-hot copy of the symbol index, so that picking bits s and 32 + s out of
+  // the read word is an AND-OR of registered terms rather than a 32:1 mux
+  // driven from five high-fanout selects.
+  logic [31:0] symbol_select;
+
+  always_ff @(posedge gated_clk) begin
+    symbol_select <= 32'd1 << symbol;
+  end
+
   // bit collection, b0 ends up most significant
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -395,7 +404,8 @@ module mapper
     end else if (read_valid2) begin
       pairs <= pairs + 2'd1;
       bits_ready <= pairs + 2'd1 == words_needed;
-      bits <= {bits[3:0], frame_data[{1'b0, symbol}] && read_mask2[0], frame_data[{1'b1, symbol}] && read_mask2[1]};
+      bits <= {bits[3:0], |(frame_data[31:0] & symbol_select) && read_mask2[0],
+               |(frame_data[63:32] & symbol_select) && read_mask2[1]};
     end
   end
 

@@ -5,7 +5,8 @@
 // registers, so the bank inputs see only registered selects. A slot reads a
 // word pair, the butterflies or clip lanes process it, and the results are
 // written back to the same words nine cycles after the read, or ten with one
-// butterfly, whose two lanes take consecutive slots.
+// butterfly, whose two lanes take consecutive slots. The clip and final passes
+// take fifteen cycles from read to write, for their longer arithmetic.
 module transform_engine #(
   parameter int BUTTERFLIES = pechora_pkg::BUTTERFLIES
 ) (
@@ -48,9 +49,12 @@ module transform_engine #(
   localparam int LANES = BUTTERFLIES;
   localparam int SLOTS_PER_GROUP = (BUTTERFLIES == 2) ? 1 : 2;
   // A slot's read is in the bank request register one cycle after it leaves
-  // the plan stages and its write ten cycles after.
-  localparam int WRITE_DELAY = 9;
-  localparam int DRAIN_CYCLES = 9;
+  // the plan stages, and the write of its group TRANSFORM_DELAY + 1 cycles
+  // after in a transform stage or PASS_DELAY + 1 in a pass. With one butterfly
+  // the group's write follows its second slot, so a pass has one cycle less
+  // from that slot to keep the 15-cycle latency.
+  localparam int TRANSFORM_DELAY = 9;
+  localparam int PASS_DELAY = (SLOTS_PER_GROUP == 2) ? 14 : 15;
 
   // word and bank helpers
   function automatic logic [8:0] insert_zero(input logic [7:0] group, input logic [3:0] position);
@@ -123,15 +127,18 @@ module transform_engine #(
   logic             transform;
   logic             last_stage;
   logic [9:0]       slot_last;
+  logic [3:0]       drain_last;
 
   always_comb begin
     transform = operation == OP_IFFT_DATA || operation == OP_FFT_PARTNER || operation == OP_IFFT_PARTNER;
     last_stage = !transform || stage == 4'd9;
     slot_last = transform ? 10'(256 * SLOTS_PER_GROUP - 1) : 10'(512 * SLOTS_PER_GROUP - 1);
+    drain_last = transform ? 4'(TRANSFORM_DELAY - 1) : 4'(PASS_DELAY - 1);
   end
 
   // The ready flag is registered, because the controller's command registers
-  // sit behind it. It rises with the last drain cycle of the operation.
+  // sit behind it. It rises with the last drain cycle of the operation. The
+  // drain lasts as long as the operation's read-to-write delay.
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= SEQUENCER_IDLE;
@@ -155,15 +162,14 @@ module transform_engine #(
             if (slot_counter == slot_last) begin
               state <= SEQUENCER_DRAIN;
               drain_counter <= 4'd0;
-              cmd_ready <= DRAIN_CYCLES == 1 && last_stage;
             end else begin
               slot_counter <= slot_counter + 10'd1;
             end
           end
           SEQUENCER_DRAIN: begin
-            if (drain_counter != 4'(DRAIN_CYCLES - 1)) begin
+            if (drain_counter != drain_last) begin
               drain_counter <= drain_counter + 4'd1;
-              cmd_ready <= drain_counter == 4'(DRAIN_CYCLES - 2) && last_stage;
+              cmd_ready <= drain_counter == drain_last - 4'd1 && last_stage;
             end else if (!last_stage) begin
               state <= SEQUENCER_RUN;
               stage <= stage + 4'd1;
@@ -331,19 +337,19 @@ module transform_engine #(
   end
 
   // slot pipeline, index n is n cycles after the bank request cycle
-  logic            slot_valid [0:WRITE_DELAY];
-  logic            slot_half [0:WRITE_DELAY];
-  logic            slot_end [0:WRITE_DELAY];
-  logic [8:0]      slot_index [0:WRITE_DELAY];
-  logic [1:0][8:0] slot_word [0:WRITE_DELAY];
-  slot_flags_t     slot_flags [0:WRITE_DELAY];
+  logic            slot_valid [0:PASS_DELAY - 1];
+  logic            slot_half [0:PASS_DELAY - 1];
+  logic            slot_end [0:PASS_DELAY - 1];
+  logic [8:0]      slot_index [0:PASS_DELAY - 1];
+  logic [1:0][8:0] slot_word [0:PASS_DELAY - 1];
+  slot_flags_t     slot_flags [0:PASS_DELAY - 1];
   logic [1:0][1:0] slot_bank [0:3];
   logic [3:0]      read_hit;
   logic [3:0][8:0] read_address;
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int delay = 0; delay <= WRITE_DELAY; delay++) begin
+      for (int delay = 0; delay < PASS_DELAY; delay++) begin
         slot_valid[delay] <= 1'b0;
         slot_end[delay] <= 1'b0;
       end
@@ -351,7 +357,7 @@ module transform_engine #(
     end else begin
       slot_valid[0] <= plan2_valid;
       slot_end[0] <= plan2_end;
-      for (int delay = 1; delay <= WRITE_DELAY; delay++) begin
+      for (int delay = 1; delay < PASS_DELAY; delay++) begin
         slot_valid[delay] <= slot_valid[delay - 1];
         slot_end[delay] <= slot_end[delay - 1];
       end
@@ -370,7 +376,7 @@ module transform_engine #(
     for (int bank = 0; bank < 4; bank++) begin
       read_address[bank] <= plan2_bank[1] == 2'(bank) ? plan2_address[1] : plan2_address[0];
     end
-    for (int delay = 1; delay <= WRITE_DELAY; delay++) begin
+    for (int delay = 1; delay < PASS_DELAY; delay++) begin
       slot_half[delay] <= slot_half[delay - 1];
       slot_index[delay] <= slot_index[delay - 1];
       slot_word[delay] <= slot_word[delay - 1];
@@ -381,35 +387,80 @@ module transform_engine #(
     end
   end
 
-  // write plan, one cycle ahead of the write routing
+  // Write plan, one cycle ahead of the write routing. A transform slot
+  // comes up for its write at TRANSFORM_DELAY - 1 and a pass slot at
+  // PASS_DELAY - 1. An operation drains before the next one starts, so the
+  // two never meet.
+  localparam int TRANSFORM_PLAN = TRANSFORM_DELAY - 1;
+  localparam int PASS_PLAN = PASS_DELAY - 1;
+
+  logic            plan_transform;
+  logic            plan_pass;
+  logic            plan_half;
+  logic            plan_end;
+  logic [8:0]      plan_index;
+  logic [1:0][8:0] plan_words;
+  logic            plan_final;
+  logic            plan_inner;
+  logic [1:0][1:0] plan_region;
   logic            plan_complete;
   logic            plan_write;
   logic [1:0][1:0] plan_bank;
   logic [1:0][8:0] plan_address;
-  logic            group_complete;
-  logic            write_valid;
-  logic [1:0][1:0] write_bank;
-  logic [3:0]      write_hit;
-  logic [3:0]      write_second;
-  logic [3:0][8:0] write_address;
 
   always_comb begin
-    plan_complete = slot_valid[WRITE_DELAY - 1] && (SLOTS_PER_GROUP == 1 || slot_half[WRITE_DELAY - 1]);
-    plan_write = plan_complete && !slot_flags[WRITE_DELAY - 1].final_pass;
-    plan_bank[0] = bank_of(slot_word[WRITE_DELAY - 1][0], slot_flags[WRITE_DELAY - 1].write_region_first);
-    plan_bank[1] = bank_of(slot_word[WRITE_DELAY - 1][1], slot_flags[WRITE_DELAY - 1].write_region_second);
-    plan_address[0] = {slot_flags[WRITE_DELAY - 1].write_region_first, slot_word[WRITE_DELAY - 1][0][8:2]};
-    plan_address[1] = {slot_flags[WRITE_DELAY - 1].write_region_second, slot_word[WRITE_DELAY - 1][1][8:2]};
+    plan_transform = slot_valid[TRANSFORM_PLAN] && slot_flags[TRANSFORM_PLAN].transform;
+    plan_pass = slot_valid[PASS_PLAN] && !slot_flags[PASS_PLAN].transform;
+    if (plan_pass) begin
+      plan_half = slot_half[PASS_PLAN];
+      plan_end = slot_end[PASS_PLAN];
+      plan_index = slot_index[PASS_PLAN];
+      plan_words = slot_word[PASS_PLAN];
+      plan_final = slot_flags[PASS_PLAN].final_pass;
+      plan_inner = 1'b0;
+      plan_region = {slot_flags[PASS_PLAN].write_region_second, slot_flags[PASS_PLAN].write_region_first};
+    end else begin
+      plan_half = slot_half[TRANSFORM_PLAN];
+      plan_end = slot_end[TRANSFORM_PLAN];
+      plan_index = slot_index[TRANSFORM_PLAN];
+      plan_words = slot_word[TRANSFORM_PLAN];
+      plan_final = 1'b0;
+      plan_inner = slot_flags[TRANSFORM_PLAN].inner;
+      plan_region = {slot_flags[TRANSFORM_PLAN].write_region_second, slot_flags[TRANSFORM_PLAN].write_region_first};
+    end
+
+    plan_complete = (plan_transform || plan_pass) && (SLOTS_PER_GROUP == 1 || plan_half);
+    plan_write = plan_complete && !plan_final;
+    for (int word = 0; word < 2; word++) begin
+      plan_bank[word] = bank_of(plan_words[word], plan_region[word]);
+      plan_address[word] = {plan_region[word], plan_words[word][8:2]};
+    end
   end
+
+  // write routing registers
+  logic            group_complete;
+  logic            write_valid;
+  logic            result_end;
+  logic            result_final;
+  logic [8:0]      result_index;
+  logic [1:0][1:0] write_bank;
+  logic [3:0]      write_hit;
+  logic [3:0][8:0] write_address;
+
+  logic [3:0][3:0]    write_second;
+  logic [4*LANES-1:0] pass_result;
+  logic [3:0]         inner_result;
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_complete <= 1'b0;
       write_valid <= 1'b0;
       write_hit <= 4'd0;
+      result_end <= 1'b0;
     end else begin
       group_complete <= plan_complete;
       write_valid <= plan_write;
+      result_end <= (plan_transform || plan_pass) && plan_end;
       for (int bank = 0; bank < 4; bank++) begin
         write_hit[bank] <= plan_write && (plan_bank[0] == 2'(bank) || plan_bank[1] == 2'(bank));
       end
@@ -418,10 +469,45 @@ module transform_engine #(
 
   always_ff @(posedge engine_clk) begin
     write_bank <= plan_bank;
+    result_final <= plan_final;
+    result_index <= plan_index;
     for (int bank = 0; bank < 4; bank++) begin
-      write_second[bank] <= plan_bank[1] == 2'(bank);
       write_address[bank] <= plan_bank[1] == 2'(bank) ? plan_address[1] : plan_address[0];
     end
+  end
+
+  // The result and word selects would each load 64 to 128 data bits, so
+  // every select has a register of its own per 16 or 32 bits, marked keep.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_write_select
+    for (genvar part = 0; part < 4; part++) begin : g_part
+      (* keep *) logic second;
+
+      always_ff @(posedge engine_clk) begin
+        second <= plan_bank[1] == 2'(bank);
+      end
+
+      assign write_second[bank][part] = second;
+    end
+  end
+
+  for (genvar part = 0; part < 4 * LANES; part++) begin : g_pass_select
+    (* keep *) logic pass;
+
+    always_ff @(posedge engine_clk) begin
+      pass <= plan_pass;
+    end
+
+    assign pass_result[part] = pass;
+  end
+
+  for (genvar part = 0; part < 4; part++) begin : g_inner_select
+    (* keep *) logic inner_copy;
+
+    always_ff @(posedge engine_clk) begin
+      inner_copy <= plan_inner;
+    end
+
+    assign inner_result[part] = inner_copy;
   end
 
   // banks and crossbar
@@ -506,15 +592,11 @@ module transform_engine #(
   logic [LANES-1:0][31:0] difference;
   logic [LANES-1:0][31:0] residue;
   logic [LANES-1:0][63:0] lane_result;
-  logic                   pass_result;
-  logic                   inner_result;
-
-  assign pass_result = !slot_flags[WRITE_DELAY].transform;
-  assign inner_result = slot_flags[WRITE_DELAY].inner;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic                 twiddle_lane;
-    logic                 operand_lane;
+    logic [7:0]           operand_lane;
+    logic [3:0]           operand_inner;
     logic                 keep_lane;
     logic [9:0]           twiddle_sample;
     logic [9:0]           twiddle_mask;
@@ -526,13 +608,12 @@ module transform_engine #(
     logic [31:0]          inner_b;
     logic [31:0]          outer_a;
     logic [31:0]          outer_b;
-    logic signed [15:0]   cosine;
-    logic signed [15:0]   sine;
+    logic signed [15:0]   cosine [2];
+    logic signed [15:0]   sine [2];
 
     // With one butterfly the two lanes of a group follow each other.
     assign twiddle_lane = (SLOTS_PER_GROUP == 2) ? slot_half[1] : 1'(lane);
     assign keep_lane = (SLOTS_PER_GROUP == 2) ? slot_half[2] : 1'(lane);
-    assign operand_lane = (SLOTS_PER_GROUP == 2) ? slot_half[3] : 1'(lane);
 
     // twiddle index t = (s mod h) << (8 - log2(h / 2)) for sample s
     always_comb begin
@@ -560,14 +641,45 @@ module transform_engine #(
       keep_b <= reserved_position({inner_word, 1'b1});
     end
 
+    // Operand selects, a register of their own per 16 bits, because a single
+    // select would load 64 to 128 data bits.
+    for (genvar part = 0; part < 8; part++) begin : g_operand_select
+      if (SLOTS_PER_GROUP == 2) begin : g_serial
+        (* keep *) logic second;
+
+        always_ff @(posedge engine_clk) begin
+          second <= slot_half[2];
+        end
+
+        assign operand_lane[part] = second;
+      end else begin : g_parallel
+        assign operand_lane[part] = 1'(lane);
+      end
+    end
+
+    for (genvar part = 0; part < 4; part++) begin : g_inner_select
+      (* keep *) logic inner_copy;
+
+      always_ff @(posedge engine_clk) begin
+        inner_copy <= slot_flags[2].inner;
+      end
+
+      assign operand_inner[part] = inner_copy;
+    end
+
     // operands from the word slots
     always_comb begin
-      inner_a = operand_lane ? slot_data[1][31:0] : slot_data[0][31:0];
-      inner_b = operand_lane ? slot_data[1][63:32] : slot_data[0][63:32];
-      outer_a = operand_lane ? slot_data[0][63:32] : slot_data[0][31:0];
-      outer_b = operand_lane ? slot_data[1][63:32] : slot_data[1][31:0];
-      lane_a[lane] = slot_flags[3].inner ? inner_a : outer_a;
-      lane_b[lane] = slot_flags[3].inner ? inner_b : outer_b;
+      for (int part = 0; part < 2; part++) begin
+        inner_a[16*part +: 16] = operand_lane[part] ? slot_data[1][16*part +: 16] : slot_data[0][16*part +: 16];
+        inner_b[16*part +: 16] = operand_lane[2 + part] ? slot_data[1][32 + 16*part +: 16]
+                                                        : slot_data[0][32 + 16*part +: 16];
+        outer_a[16*part +: 16] = operand_lane[4 + part] ? slot_data[0][32 + 16*part +: 16]
+                                                        : slot_data[0][16*part +: 16];
+        outer_b[16*part +: 16] = operand_lane[6 + part] ? slot_data[1][32 + 16*part +: 16]
+                                                        : slot_data[1][16*part +: 16];
+        lane_a[lane][16*part +: 16] = operand_inner[part] ? inner_a[16*part +: 16] : outer_a[16*part +: 16];
+        lane_b[lane][16*part +: 16] = operand_inner[2 + part] ? inner_b[16*part +: 16] : outer_b[16*part +: 16];
+      end
     end
 
     butterfly u_butterfly (
@@ -585,7 +697,11 @@ module transform_engine #(
       .result_b  (result_b[lane])
     );
 
-    assign lane_result[lane] = pass_result ? {residue[lane], difference[lane]} : {result_b[lane], result_a[lane]};
+    for (genvar part = 0; part < 4; part++) begin : g_result
+      assign lane_result[lane][16*part +: 16] = pass_result[4 * lane + part]
+                                              ? {residue[lane], difference[lane]}[16*part +: 16]
+                                              : {result_b[lane], result_a[lane]}[16*part +: 16];
+    end
   end
 
   peak_unit #(
@@ -617,37 +733,33 @@ module transform_engine #(
   end
 
   // The write routing sits in front of the bank request register and has no
-  // register stage of its own, because the clip lanes use that cycle for their
-  // last product. Its selects come from the write plan registers.
+  // register stage of its own, because the butterflies use that cycle for
+  // their saturation. Its selects come from the write plan registers.
+  // Only the middle halves move between an inner and an outer stage.
   always_comb begin
-    if (inner_result) begin
-      write_data[0] = group_result[0];
-      write_data[1] = group_result[1];
-    end else begin
-      write_data[0] = {group_result[1][31:0], group_result[0][31:0]};
-      write_data[1] = {group_result[1][63:32], group_result[0][63:32]};
-    end
+    write_data[0][31:0] = group_result[0][31:0];
+    write_data[0][47:32] = inner_result[0] ? group_result[0][47:32] : group_result[1][15:0];
+    write_data[0][63:48] = inner_result[1] ? group_result[0][63:48] : group_result[1][31:16];
+    write_data[1][15:0] = inner_result[2] ? group_result[1][15:0] : group_result[0][47:32];
+    write_data[1][31:16] = inner_result[3] ? group_result[1][31:16] : group_result[0][63:48];
+    write_data[1][63:32] = group_result[1][63:32];
   end
 
   // output buffer writes and operation end
-  logic final_result;
-
-  assign final_result = slot_flags[WRITE_DELAY].final_pass;
-
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       ob_write <= 1'b0;
       cmd_done <= 1'b0;
     end else begin
-      ob_write <= group_complete && final_result;
-      cmd_done <= slot_valid[WRITE_DELAY] && slot_end[WRITE_DELAY];
+      ob_write <= group_complete && result_final;
+      cmd_done <= result_end;
     end
   end
 
   always_ff @(posedge engine_clk) begin
-    if (group_complete && final_result) begin
+    if (group_complete && result_final) begin
       ob_buffer <= symbol_buffer;
-      ob_address <= slot_index[WRITE_DELAY];
+      ob_address <= result_index;
       ob_data <= {group_result[1][31:0], group_result[0][31:0]};
     end
   end
@@ -675,6 +787,8 @@ module transform_engine #(
   end
 
   always @(posedge engine_clk) begin
+    assert (!(plan_transform && plan_pass))
+      else $error("a transform write and a pass write planned in one cycle");
     assert (!read_pair_collision && !write_pair_collision && !read_write_collision)
       else $error("bank conflict: more than one access to a bank in one cycle");
     assert (!map_collision)

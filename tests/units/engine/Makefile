@@ -64,6 +64,11 @@ REMOVED_CELLS := sg13g2_mux4_1 *nand4* *nor4* *and4* *or4* sg13g2_a221oi_1 sg13g
 DONT_USE := $(foreach cell,$(REMOVED_CELLS),-dont_use $(cell))
 TIMING_UNITS := transform_engine_b2 transform_engine_b1 symbol_controller
 
+# Register copies that share a D input are marked keep in the RTL. The keep
+# goes onto the wire only, so we move it onto the flip-flop that drives it,
+# or opt_merge folds the copies back into one register.
+KEEP_COPIES := proc; setattr -set keep 1 a:keep %ci1:+\$$dff[Q] c:* %i
+
 timing: $(addprefix $(WORK)/timing/,$(addsuffix .rpt,$(TIMING_UNITS)))
 	status=0; \
 	for unit in $(TIMING_UNITS); do \
@@ -81,7 +86,7 @@ $(WORK)/timing/transform_engine_b%.v: $(RTL_FILES)
 	mkdir -p $(WORK)/timing
 	yosys -q -l $(WORK)/timing/transform_engine_b$*.log -p "read_liberty -lib $(STDCELL_LIB); \
 	  read_liberty -lib $(SRAM_LIB); read_slang -D SYNTHESIS -G BUTTERFLIES=$* --top transform_engine \
-	  $(RTL_FILES); synth -top transform_engine -flatten; dfflibmap -liberty $(STDCELL_LIB) $(DONT_USE); \
+	  $(RTL_FILES); $(KEEP_COPIES); synth -top transform_engine -flatten; dfflibmap -liberty $(STDCELL_LIB) $(DONT_USE); \
 	  abc -liberty $(STDCELL_LIB) $(DONT_USE); opt_clean; write_verilog -noattr $@" > /dev/null
 
 $(WORK)/timing/symbol_controller.v: $(RTL_FILES)

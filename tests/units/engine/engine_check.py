@@ -200,7 +200,7 @@ def symbol_schedule(butterflies, iterations):
     """Cycles from the strobe to the last output-buffer write."""
     slots = 1 if butterflies == 2 else 2
     stage = 256 * slots + 9
-    pass_cycles = 512 * slots + 9
+    pass_cycles = 512 * slots + (15 if butterflies == 2 else 14)
     return 6 + 10 * stage + iterations * (pass_cycles + 20 * stage) + pass_cycles
 
 
