@@ -308,7 +308,10 @@ Bank schedule
 A stage reads one pair of words (a group) per cycle and writes them back,
 after a fixed latency of 9 cycles from the read to the write. The 9 cycles
 are: read, SRAM output register, read crossbar, three arithmetic stages,
-butterfly output, write crossbar and bank write register.
+butterfly output, write crossbar and bank write register. Three registered
+planning stages come before the read: the operation decode, the word pair,
+and the parity, bank numbers and local addresses. They add cycles only at
+the start of each operation, not to the read-to-write latency.
 
 * For h >= 2 the group is words w and w XOR (h / 2), with w taking every
   value whose bit log2(h / 2) is 0. Lane 0 takes the first sample of each
@@ -319,22 +322,33 @@ butterfly output, write crossbar and bank write register.
   order of w. The two stages that pair through word bit 0 (h = 1 and h = 2)
   visit them in Gray order: the g-th group has base word 2 gray(g), where
   gray(g) = g XOR (g >> 1).
-* A stage starts only when the previous stage's last write is done, a stall
-  of 9 cycles.
+* A stage starts only when the previous stage's last write is done.
 
 Under these rules every cycle has two reads and two writes in four different
 banks. The clip and final passes read W and P of the same word in one cycle,
 which lie in different banks, and walk w in counting order.
 
-With two butterflies a stage takes 256 + 9 cycles and a pass 512 + 9, so a
-transform is 2,650 cycles and a 32-iteration symbol
-2,650 + 32 x (521 + 2 x 2,650) + 521 = 189,443 cycles, under the 200,000
-target. With one butterfly each group takes two cycles and the read-to-write
-latency is 10 cycles, because one serial lane cannot merge the two samples'
-arithmetic into the 9-cycle slot. Reads and writes then share cycles, but
-the writes trail the reads by five groups, so they always fall in the other
-pair of banks. A stage takes 521 cycles, a pass 1,033, and a 32-iteration
-symbol 372,742, under the 400,000 target for that size.
+With one butterfly each group takes two cycles and the butterfly's
+read-to-write latency is 10 cycles, because one serial lane cannot merge the
+two samples' arithmetic into the 9-cycle slot. Reads and writes then share
+cycles, but the writes trail the reads by five groups, so they always fall in
+the other pair of banks. The requirements bound the butterfly path at 10
+cycles, since each stage reads what the last one wrote.
+
+The clip and final passes have a read-to-write latency of 15 cycles for
+either butterfly count, because the clip arithmetic holds three multiplies
+in a row (the squared magnitude, T times the table value, and e times s) and
+each takes two register stages at 115 MHz. 15 is odd, so with two butterflies
+a pass's writes never meet its reads in a bank (w[0] differs), and with one
+butterfly a pass reads in even cycles and writes in odd ones. The longer
+latency costs 6 cycles of stall at the end of each pass. With one butterfly
+the 15 cycles count from the group's read, so the second sample of a group,
+which enters the lane a cycle later, has one stage fewer.
+
+From the strobe to the last write of the final pass, a 32-iteration symbol
+takes 372,910 cycles with one butterfly (bench run ``+test=workload``) and
+189,647 with two (the engine's unit bench), under their targets of 400,000
+and 200,000.
 
 Symbol strobe and output
 ------------------------
