@@ -1,8 +1,9 @@
 // Output stage: the two output SRAMs and the drain toward the up-converter.
 // The engine writes one buffer while the other drains as a period of 1,080
 // samples with cyclic prefix and taper. Samples are read ahead by credit into a
-// small FIFO, so iq_ready only reaches the FIFO and the output register, and a
-// period that is still draining 2,048 cycles after a later strobe is cut off.
+// small FIFO, which pops into the output register or a one-entry skid behind
+// it. iq_ready only reaches those two, and a period that is still draining
+// 2,048 cycles after a later strobe is cut off.
 module output_stage
   import pechora_pkg::*;
   import pechora_tables::*;
@@ -69,6 +70,8 @@ module output_stage
   logic [2:0]   fifo_read_pointer;
   logic         cut_pending;
   logic [10:0]  cut_pending_samples;
+  logic         skid_valid;
+  logic         skid_previous_period;
 
   logic         period_start;
   logic         slot_drop;
@@ -80,7 +83,7 @@ module output_stage
   logic         period_finish;
   logic         cutoff;
   logic         cutoff_counting;
-  logic [10:0]  remaining_less_one;
+  logic         skid_drop;
   logic [10:0]  cut_samples;
   logic         cut_drop;
   logic         arrival;
@@ -92,14 +95,16 @@ module output_stage
   assign issue = drain_state == DRAIN_ACTIVE && sample_index != PERIOD_LENGTH && issue_room && !cutoff;
   assign read_issue = issue && !period_zero && !sample_index[0];
 
-  assign fifo_pop = fifo_count != 4'd0 && (!iq_valid || iq_ready);
+  assign fifo_pop = fifo_count != 4'd0 && !skid_valid && !cutoff;
   assign fifo_push = arrival && drain_state == DRAIN_ACTIVE && !cutoff;
   assign period_finish = drain_state == DRAIN_ACTIVE && fifo_pop && remaining == 11'd1;
 
-  // samples still in the FIFO or not yet read are dropped at the cut-off
-  assign remaining_less_one = remaining - 11'd1;
-  assign cut_samples = fifo_pop ? remaining_less_one : remaining;
-  assign cut_drop = cutoff && !period_finish && (fifo_pop ? remaining != 11'd1 : remaining != 11'd0);
+  // The cut-off drops what is in the skid, in the FIFO or not yet read. We
+  // hold the pop and the skid in the cut-off cycle, so the count never waits
+  // on iq_ready. A sample left in the skid by the period before is kept.
+  assign skid_drop = cutoff && skid_valid && !skid_previous_period;
+  assign cut_samples = remaining + {10'd0, skid_drop};
+  assign cut_drop = cutoff;
 
   // The cut-off flag is registered a cycle ahead, because it gates the FIFO
   // writes and we keep the timer compare away from that wide enable. It is
@@ -389,33 +394,78 @@ module output_stage
     end
   end
 
-  // output register
-  // The sample takes a clock gate opened by the pop, because iq_ready reaches
-  // the pop late and a load enable would fan out to all 32 bits.
-  logic output_clk;
+  // output register and skid
+  // The FIFO pops whenever the skid is empty, into the output register when
+  // that is free and into the skid otherwise. iq_ready then only moves a
+  // sample from the skid forward, and every count follows the pop.
+  logic        output_free;
+  logic        stage_offer;
+  logic        output_load;
+  logic [31:0] fifo_head;
+  logic [31:0] skid_data;
+  logic        skid_clk;
+  logic        output_clk;
 
-  clock_gate u_output_gate (
+  assign output_free = !iq_valid || iq_ready;
+  assign stage_offer = skid_valid ? !cutoff : fifo_pop;
+  assign output_load = stage_offer && output_free;
+  assign fifo_head = fifo_data[fifo_read_pointer];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (skid_drop || output_load) begin
+      skid_valid <= 1'b0;
+    end else if (fifo_pop) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_previous_period <= 1'b0;
+    end else if (fifo_pop) begin
+      skid_previous_period <= 1'b0;
+    end else if (period_start) begin
+      skid_previous_period <= 1'b1;
+    end
+  end
+
+  // The skid loads on every pop, whether the sample stays there or not, to
+  // keep iq_ready off its clock gate.
+  clock_gate u_skid_gate (
     .clk         (clk),
     .enable      (fifo_pop),
     .test_enable (scan_en),
-    .gated_clk   (output_clk)
+    .gated_clk   (skid_clk)
   );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= fifo_head;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       iq_valid <= 1'b0;
-    end else if (fifo_pop) begin
-      iq_valid <= 1'b1;
-    end else if (iq_ready) begin
-      iq_valid <= 1'b0;
+    end else begin
+      iq_valid <= stage_offer || !output_free;
     end
   end
+
+  // The output register keeps a clock gate, because a load enable would
+  // carry iq_ready to all 32 bits.
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
 
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       iq_data <= 32'd0;
     end else begin
-      iq_data <= fifo_data[fifo_read_pointer];
+      iq_data <= skid_valid ? skid_data : fifo_head;
     end
   end
 

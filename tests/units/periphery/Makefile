@@ -46,8 +46,10 @@ $(addprefix sim-,$(UNITS)): sim-%:
 	@grep -q '^[0-9]* passed, 0 failed$$' $(BUILD)/$*/run.log
 
 # Output stage timing loop: map to the slow corner cells without the ones the
-# flow leaves out, then hold every path from a register to arrive by TIMING_LIMIT.
+# flow leaves out, then hold every path from a register to arrive by TIMING_LIMIT
+# and the logic behind iq_ready to INPUT_LIMIT.
 TIMING_LIMIT ?= 5.0
+INPUT_LIMIT ?= 1.5
 DONT_USE := $(addprefix -dont_use ,sg13g2_mux4_1 *nand4* *nor4* *and4* *or4* sg13g2_a221oi_1 sg13g2_dlygate* \
   sg13g2_ebufn* sg13g2_einvn* sg13g2_sighold sg13g2_dlh* sg13g2_dll*)
 
@@ -59,6 +61,7 @@ timing:
 	  abc -liberty $(STDCELL_LIB) $(DONT_USE); hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO; \
 	  opt_clean -purge; autoname; write_verilog -noattr -noexpr $(BUILD)/timing/output_stage.v" > /dev/null
 	NETLIST=$(BUILD)/timing/output_stage.v TOP=output_stage LIMIT=$(TIMING_LIMIT) \
+	  LATE_INPUTS=iq_ready INPUT_LIMIT=$(INPUT_LIMIT) \
 	  sta -no_init -no_splash -exit $(HERE)/timing.tcl | tee $(BUILD)/timing/output_stage.rpt
 	@grep -q '^TIMING PASS' $(BUILD)/timing/output_stage.rpt
 

@@ -206,6 +206,13 @@ module output_stage_tb;
     end
   end
 
+  // cut-offs that find a sample of their own in the skid
+  int skid_cuts = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.skid_drop) skid_cuts++;
+  end
+
   // the drained RAM must see no read after the cut-off
   int last_read [2] = '{-1, -1};
 
@@ -243,6 +250,7 @@ module output_stage_tb;
     int start_cycle;
     int cut_strobe;
     int count_before;
+    int whole_before;
 
     $urandom(7);
     reset_dut();
@@ -316,6 +324,29 @@ module output_stage_tb;
     wait_drained(40000);
     check(whole_drops == 2, $sformatf("whole-period drops %0d, expected 2", whole_drops));
     check(cut_drops == count_before + 1, "cut-off drop beside a whole-period drop");
+    check(skid_cuts > 0, "no cut-off dropped a sample from the skid");
+
+    // The last sample of a period is stopped in the skid and the next period
+    // is cut off behind it. That cut-off drops all 1,080 of its own samples,
+    // so the monitor takes it for a whole-period drop and we retire it here.
+    ready_percent = 100;
+    whole_before = whole_drops;
+    count_before = cut_drops;
+    queue_period(1'b0, 1'b0);
+    queue_period(1'b0, 1'b1);
+    while (period_position < 1078) @(negedge clk);
+    ready_percent = 0;
+    iq_ready = 1'b0;
+    repeat (3) @(negedge clk);
+    check(dut.skid_valid && dut.skid_previous_period, "last sample of a period held in the skid");
+    queue_period(1'b1, 1'b0);
+    cut_strobe = queued_at;
+    repeat (2100) @(negedge clk);
+    check(whole_drops == whole_before + 1 && cut_drops == count_before,
+          "cut-off behind a sample of the period before");
+    drop_waiting();
+    ready_percent = 100;
+    wait_drained(5000);
 
     // core reset in mid-period
     ready_percent = 30;
