@@ -27,7 +27,7 @@ Pechora-OFDM verification).
        of 0 that is the final pass.
      - ``+test=iterations``: a symbol with count 0 after symbols with
        iterations, compared with the model. Gate simulation from random SRAM
-       contents (sign-off gatesim).
+       contents (sign-off gatesim, not yet run).
    * - R2
      - One level snapshot served both the writer and the reader of the
        interleaver, a frame apart. A level written while F1 fills makes the
@@ -49,7 +49,7 @@ Pechora-OFDM verification).
        nothing and queues a zero period, counted in ``SYM_MISSES``.
      - ``+test=reset_core``: strobes in the first cycle after reset and
        before the first frame is complete. Gate simulation from random SRAM
-       contents.
+       contents (sign-off gatesim, not yet run).
    * - R4
      - After a core reset ``enc_ready`` rose about 10 cycles before the
        fresh snapshot arrived, so the frame opened with the reset levels and
@@ -75,8 +75,9 @@ Pechora-OFDM verification).
      - medium
      - The registers that capture port events run on the free-running
        clocks.
-     - ``+test=frames`` and ``+test=reset_core``: strobes and beats while
-       every unit is idle. Gate simulation with the clock gates.
+     - ``+test=idle``: strobes and single encoder beats while every unit is
+       idle, after long quiet spells. Gate simulation with the clock gates
+       (sign-off gatesim, not yet run).
    * - R7
      - The central channel was too small for the logic it holds and the
        outer channels nearly empty.

@@ -53,7 +53,8 @@ if [ "$(cat "$LOGS/place.status")" = 0 ]; then
   passed=$((passed + 1))
   step check-floorplan make check-floorplan
   step check-floorplan-bad make check-floorplan-bad
-  step early signoff run signoff/pechora_ofdm.toml --early build/flow/results/ihp-sg13g2/pechora_ofdm/base/3_3_place_gp.odb --out build/ci/early
+  step check-flow-bad make check-flow-bad
+  step early signoff run signoff/pechora_ofdm.toml --early build/flow/results/ihp-sg13g2/pechora_ofdm/base/3_place.odb --out build/ci/early
 else
   echo "FAIL place (last lines of $LOGS/place.log follow)"
   tail -n 40 "$LOGS/place.log"

@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if { [string match {*u_bank2*u_macro} [$inst getName]] } {
+    $inst setPlacementStatus PLACED
     $inst setOrient R0
   }
 }

@@ -10,7 +10,9 @@ foreach inst [$block getInsts] {
 }
 foreach inst [$block getInsts] {
   if { [string map {/ . \\ {}} [$inst getName]] eq "u_engine.u_bank1.u_ram.u_macro" } {
-    place_macro -macro_name [$inst getName] -exact -orientation R0 \
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -exact -allow_overlap -orientation R0 \
       -location [list [expr {[$target xMin] / $units + 100}] [expr {[$target yMin] / $units}]]
+    $inst setPlacementStatus FIRM
   }
 }

@@ -1,0 +1,111 @@
+Pechora-OFDM floorplan and clocking
+===================================
+
+This document derives the outline, the SRAM rows, the channel heights, the
+pins and the power grid of ``pechora_ofdm`` from the synthesized design. The
+scripts in ``flow/`` compute every figure below at build time, so the
+numbers here are those of placement run P4 (see the run records) and move
+with the netlist until the outline is frozen.
+
+Outline
+-------
+
+The core is sized from the scanned netlist at 56% utilization and an aspect
+ratio of 1.4:1. After scan replacement the standard cells take
+642,960 um2 and the eight SRAMs 1,200,819 um2 (784.48 x 191.34 um each), so
+the core is (642,960 + 1,200,819) / 0.56 = 3.29 mm2:
+
+.. table:: Outline (run P4)
+
+   ======= ============== ============== ==========
+   area    width (um)     height (um)    mm2
+   ======= ============== ============== ==========
+   core    2,146.56       1,530.90       3.29
+   die     2,167.10       1,553.72       3.37
+   ======= ============== ============== ==========
+
+The die adds a margin of about 10 um on every side. ORFS sizes the core once
+before scan replacement; ``flow/floorplan.tcl`` sizes it again afterwards,
+with the same utilization and aspect ratio, because the scan flip-flops are
+larger.
+
+SRAM rows
+---------
+
+``flow/macros.tcl`` finds the SRAMs by instance name and places them in four
+rows of two, flush with the west and east core edges, each with a 20 um
+halo:
+
+.. table:: SRAM placement
+
+   ===== ====================== ====================== ============
+   row   west                   east                   orientation
+   ===== ====================== ====================== ============
+   A     IL0 (interleaver half) OB0 (output buffer)    R0, pins down
+   B     B0 (PAPR bank)         B1 (PAPR bank)         R0, pins down
+   C     B2 (PAPR bank)         B3 (PAPR bank)         MX, pins up
+   D     IL1 (interleaver half) OB1 (output buffer)    MX, pins up
+   ===== ====================== ====================== ============
+
+All four PAPR banks face the central channel, where the transform engine
+sits between them. The interleaver and output buffers face the north and
+south channels, which hold only their port registers. Between the two
+columns a centre strip of 2,146.56 - 2 x 784.48 = 577.6 um runs the full
+height of the core.
+
+Channel heights
+---------------
+
+The outer channels are sized from the port logic of the SRAMs that face
+them (the cells on the nets of their signal pins) at 55% local density, in
+whole rows of 3.78 um, plus a halo on each side. The central channel takes
+the rest of the height:
+
+.. table:: Channels (run P4)
+
+   ========== =========== ======================================================
+   channel    height (um) content
+   ========== =========== ======================================================
+   north      66.46       5,206 and 10,335 um2 of IL0 and OB0 port logic
+   central    632.62      all other logic, with the centre strip
+   south      66.46       5,206 and 10,335 um2 of IL1 and OB1 port logic
+   ========== =========== ======================================================
+
+The central channel and the centre strip hold 611,879 um2 of logic in
+1,748,064 um2 of free area, 35.0% before the clock tree and repair, well
+under the 55% limit of the plan (design review R7). The script stops the
+flow if that density passes 55%.
+
+Pins
+----
+
+``flow/pins.tcl`` puts the encoder and AHB-Lite pins on the west edge and
+the up-converter and strobe pins on the east edge, all within the span of
+the central channel (between the keep-outs of rows B and C). ``core_clk``
+and ``core_rst_n`` sit within 20 um of the middle of the north edge, and the
+scan ports within 60 um of the middle of the south edge. The script fails if
+any signal port is left without a side.
+
+Power grid
+----------
+
+The standard cells are fed by Metal1 rails joined by stacked vias to
+TopMetal1 straps (2.2 um wide, 75.6 um pitch), which are the block's supply
+pins. Metal5 runs parallel to the rails on this kit, so a Metal5 strap could
+reach the rails only through TopMetal1; we therefore lay Metal5 straps
+(2.0 um wide, 15 um pitch) over the SRAMs alone, where they cross the SRAMs'
+upright Metal4 supply pins (VDD!, VDDARRAY!, VSS!) and join TopMetal1 above.
+TopMetal2 is left to the chip. The flow checks that every supply pin is on
+its net and that every SRAM supply shape reaches the grid.
+
+Clocking
+--------
+
+Both clocks enter from ports: ``core_clk`` at the north edge and
+``fabric_clk`` on the west edge beside the AHB-Lite pins. Every unit's clock
+passes through a ``clock_gate`` (sg13g2_slgcp_1), and the port-event
+registers run on the free-running clocks. The clock tree is not built yet;
+the plan for it is a ``core_clk`` tree within the kit's fanout limit of 8,
+with the SRAM clock pins 0.6 to 1.0 ns ahead of the mean register arrival at
+the slow corner and at least 0.25 ns ahead at the fast corner (design review
+R9), which ``scripts/sram_clock_lead.tcl`` measures at both corners.

@@ -1,0 +1,81 @@
+# pechora_ofdm flow through placement
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK = $(PROJECT_ROOT)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pechora_ofdm/base
+APPROVED_DIR = $(FLOW_WORK)/approved
+KIT_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+
+ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(FLOW_WORK) APPROVED_DIR=$(APPROVED_DIR)
+
+.PHONY: approved synth floorplan place check-floorplan check-floorplan-bad check-flow-bad trial-synthesis early
+
+# approved cell list
+approved: $(APPROVED_DIR)/removed_cells.txt
+
+$(APPROVED_DIR)/removed_cells.txt: $(PROJECT_ROOT)/flow/scripts/approved_cells.py
+	mkdir -p $(APPROVED_DIR)
+	python3 $< --approved $(APPROVED_DIR)/approved_cells.txt --removed $@ \
+		--liberty $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+		$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+		$(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# flow stages
+synth: approved
+	cd $(PROJECT_ROOT) && $(ORFS) synth
+
+floorplan: synth
+	cd $(PROJECT_ROOT) && $(ORFS) floorplan
+
+place: floorplan
+	cd $(PROJECT_ROOT) && $(ORFS) place
+
+# floorplan, scan and settings check
+CHECK_FLOORPLAN = CHECK_DATABASE=$(FLOW_RESULTS)/3_place.odb CHECK_SETTINGS=flow/config.mk \
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: place
+	cd $(PROJECT_ROOT) && $(CHECK_FLOORPLAN)
+
+# The damaged database must make the check fail, and this target fails if it does not.
+check-floorplan-bad: place
+	cd $(PROJECT_ROOT) && ! CHECK_DAMAGE=tests/cases/floorplan_bad.tcl $(CHECK_FLOORPLAN)
+
+# flow checks on bad inputs
+# Each case must stop its stage. The macro and grid cases run in a variant of
+# their own, so that the good results stay as they are.
+FLOW_BAD = $(FLOW_WORK)/results/ihp-sg13g2/pechora_ofdm/bad
+
+check-flow-bad: floorplan
+	cd $(PROJECT_ROOT) && for case in sdc_unmatched sdc_unconstrained; do \
+		! $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/setup_check.tcl RUN_LOG_NAME_STEM=setup_check_$$case \
+			PROJECT_SDC=$(PROJECT_ROOT)/tests/cases/$$case.sdc || exit 1; \
+	done
+	mkdir -p $(FLOW_BAD)
+	cp $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_1_floorplan.sdc $(FLOW_RESULTS)/1_synth.sdc \
+		$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_BAD)/
+	cd $(PROJECT_ROOT) && ! $(ORFS) FLOW_VARIANT=bad MACRO_PLACEMENT_TCL=$(PROJECT_ROOT)/tests/cases/macros_overlap.tcl do-2_2_floorplan_macro
+	cd $(PROJECT_ROOT) && ! $(ORFS) FLOW_VARIANT=bad PDN_TCL=$(PROJECT_ROOT)/tests/cases/pdn_no_sram.tcl do-2_4_floorplan_pdn
+
+# trial synthesis at one and two butterflies
+TRIAL_WORK = $(PROJECT_ROOT)/build/trial
+
+trial-synthesis: approved
+	cd $(PROJECT_ROOT) && for count in 1 2; do \
+		mkdir -p $(TRIAL_WORK)/butterflies_$$count && \
+		sed 's/localparam int BUTTERFLIES = [0-9]*;/localparam int BUTTERFLIES = '$$count';/' \
+			rtl/pechora_pkg.sv > $(TRIAL_WORK)/butterflies_$$count/pechora_pkg.sv && \
+		$(ORFS) WORK_HOME=$(TRIAL_WORK)/butterflies_$$count \
+			PACKAGE_FILE=$(TRIAL_WORK)/butterflies_$$count/pechora_pkg.sv synth || exit 1; \
+	done
+	python3 $(PROJECT_ROOT)/flow/scripts/count_cells.py \
+		$(TRIAL_WORK)/butterflies_1/results/ihp-sg13g2/pechora_ofdm/base/1_2_yosys.v \
+		$(TRIAL_WORK)/butterflies_2/results/ihp-sg13g2/pechora_ofdm/base/1_2_yosys.v
+
+# early sign-off on the placed database
+early: place
+	cd $(PROJECT_ROOT) && signoff run signoff/pechora_ofdm.toml \
+		--early $(FLOW_RESULTS)/3_place.odb --out build/early/run1
