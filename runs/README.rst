@@ -17,4 +17,6 @@ detailed placement (3_5) or, where marked, global placement (3_3).
    P1    0d83d13 3_3 + buffering  -13.92     -4,624.65   n/a      n/a   n/a   core 2,146 x 1,531 um           placement_p1.rst
    P2    cacd98a 3_5              -2.94      -89.59      n/a      n/a   n/a   core 2,146 x 1,531 um           placement_p2_p3.rst
    P3    ed54c42 3_5              -3.27      -58.62      n/a      n/a   n/a   core 2,146 x 1,531 um           placement_p2_p3.rst
+   P4    64ed4a2 3_5              +0.22      0.00        n/a      n/a   n/a   core 2,147 x 1,531 um, 57%      placement_p4.rst
+   E1    64ed4a2 early sign-off   n/a        n/a         n/a      n/a   n/a   PARTIAL, no failure             placement_p4.rst
    ===== ======= ================ ========== =========== ======== ===== ===== =============================== =====================
