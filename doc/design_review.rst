@@ -154,3 +154,30 @@ Pechora-OFDM verification).
      - low
      - ``SYMBOL_CYCLES`` reports the cycles of the last finished symbol.
      - ``+test=workload`` prints it as ``FIGURE symbol_cycles``.
+   * - R16
+     - Registers written while the core was held in reset reached the core
+       only in a second snapshot. The first snapshot after the reset carried
+       the values from before the write, set the configuration valid, and
+       the first frame opened with the old levels (504 dropped beats in the
+       bench).
+     - high
+     - The core refuses a snapshot, and stays not valid, while the fabric
+       still holds a write that it could not load; the fabric keeps sending
+       snapshots for as long as the core asks.
+     - ``+test=reset_core``: levels written during the core reset, with the
+       following frame compared.
+   * - R17
+     - A strobe in the two cycles in which the reset synchronizer still
+       holds the core was lost, while the interface promised a zero period
+       for a strobe in the first cycle after the reset.
+     - low
+     - The interface now defines the end of a core reset as the release of
+       the synchronizer, two rising edges after ``core_rst_n`` rises.
+     - ``+test=reset_core``: a strobe in the first cycle after the release.
+   * - R18
+     - An ERROR response to an ``ITERATIONS`` write above 32 depends on
+       ``ahb_hwdata``, which arrives 10 ns into the 20 ns cycle, so it
+       cannot be decided in the same cycle within the output budget.
+     - low
+     - ``ITERATIONS`` writes take one wait state, stated in the interface.
+     - ``+test=ahb`` and the AHB unit bench.

@@ -459,7 +459,11 @@ The clocks are asynchronous. Every crossing goes through a ``sync_cell``
 25 MHz.
 
 Every unit's clock passes through a ``clock_gate`` (sg13g2_slgcp_1) that is
-open while the unit has work and forced open by ``scan_en``. The registers
+open while the unit has work or is in reset, and forced open by
+``scan_en``. Opening the gates during reset lets the clock reach every
+register while its reset is asserted, so that a reset that was already low
+at power-up, and so never fell, still clears registers behind an idle gate
+in simulation. The registers
 that capture port events (the strobe, both handshakes of each link and the
 AHB address phase) run on the free-running clocks, so a one-cycle event is
 never lost behind a closed gate.

@@ -72,6 +72,9 @@ A count must also not show in a read sooner than the status handshake can carry
 it. The request passes two synchronizer flip-flops before the fabric captures,
 so a read sees a beat's drop only when at least three fabric edges lie between
 the beat and the read. The bench checks this while stray beats stream in.
+A fabric reset clears the status copies and that synchronizer, so the first
+three data phases after the synchronized reset ends still read ``STATUS`` and
+the counters at their reset values.
 A mismatch prints the period, the symbol, the sample and both values, and a
 run stops after six mismatching periods or ten errors.
 
@@ -120,8 +123,10 @@ rows refer to the design review (Pechora-OFDM design review).
                   64-QAM levels and the next frame's ``enc_first`` beat
                   waiting from the first cycle, zero periods while it fills
    reset_fabric   fabric reset during register traffic, a read in the first    R13, R14     AHB cases around a fabric
-                  cycle after it, the core kept on its last snapshot, a fabric              reset
-                  reset right behind two writes with either snapshot accepted
+                  cycle after it with ``STATUS`` and ``SYM_MISSES`` read at                 reset
+                  their reset values right behind it, the core kept on its
+                  last snapshot, a fabric reset right behind two writes with
+                  either snapshot accepted
    backpressure   random ``enc_valid`` gaps and ``iq_ready``, a paced period   R10          strobe while a period is
                   still draining at the next strobe, a cut-off after 2,048                  draining
                   cycles with a sample held across it, a waiting period
@@ -160,6 +165,22 @@ catch them and we leave them standing.
    (``ahb_registers``)                ``ahb_hreadyout`` low in its first cycle, and the second
                                       cycle ends it as before. The range flag that it loads is
                                       reloaded before any later use.
+   ``reads_left[1]`` stuck at 0       The count is loaded with 1 or 2 and is only compared with 1
+   (``mapper``)                       in the fetch step. With bit 1 lost, a 64-QAM point counts
+                                      0 then 1 instead of 2 then 1, so the fetch still takes two
+                                      cycles and every read and word stays the same.
+   ``state == SEQUENCER_RUN`` stuck   The end flag then also rises on the idle slots behind the
+   at 1 for ``plan1_end``             last slot of an operation, while the sequencer drains or
+   (``transform_engine``)             waits. Every use of the flag down the slot pipeline is
+                                      qualified by the slot's own valid bit, which is low for
+                                      those slots, so ``cmd_done`` is unchanged.
+   ``valid_b`` without reset          The flag loads ``valid_a`` on every clock, and ``valid_a``
+   (``output_stage``)                 is held low in reset, so ``valid_b`` is low from the first
+                                      clock edge inside the reset. The reset synchronizer
+                                      releases only on clock edges, so that edge always comes.
+                                      Until then ``valid_c`` is held in reset, and the only effect
+                                      is an extra tick of the datapath clock on registers that
+                                      every valid sample loads again.
    ================================== ==========================================================
 
 Running the bench

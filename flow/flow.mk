@@ -11,7 +11,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(FLOW_WORK) APPROVED_DIR=$(APPROVED_DIR)
 
-.PHONY: approved synth floorplan place check-floorplan check-floorplan-bad check-flow-bad trial-synthesis early
+.PHONY: flow-inputs approved synth floorplan place check-floorplan check-floorplan-bad check-flow-bad trial-synthesis early
 
 # approved cell list
 approved: $(APPROVED_DIR)/removed_cells.txt
@@ -23,8 +23,23 @@ $(APPROVED_DIR)/removed_cells.txt: $(PROJECT_ROOT)/flow/scripts/approved_cells.p
 		$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 		$(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib
 
+# input stamp
+# A new checkout gives every file a new date, and a stale build folder can hold
+# results that look newer than changed sources, so we key the results on the
+# content of the flow's inputs and start afresh when it changes.
+FLOW_INPUTS = $(shell cd $(PROJECT_ROOT) && git ls-files rtl constraints flow design.json 2>/dev/null)
+FLOW_INPUT_HASH = $(shell cd $(PROJECT_ROOT) && cat $(FLOW_INPUTS) | sha256sum | cut -c1-16)
+
+flow-inputs:
+	@mkdir -p $(FLOW_WORK)
+	@if [ "$$(cat $(FLOW_WORK)/inputs.sha 2>/dev/null)" != "$(FLOW_INPUT_HASH)" ]; then \
+		echo "flow inputs changed, starting the flow afresh"; \
+		rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects; \
+		echo $(FLOW_INPUT_HASH) > $(FLOW_WORK)/inputs.sha; \
+	fi
+
 # flow stages
-synth: approved
+synth: approved flow-inputs
 	cd $(PROJECT_ROOT) && $(ORFS) synth
 
 floorplan: synth

@@ -48,7 +48,7 @@ module interleaver
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (gate_enable | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

@@ -87,7 +87,7 @@ module mapper
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (gate_enable | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -331,7 +331,7 @@ module mapper
 
   clock_gate u_word_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (load | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );

@@ -305,7 +305,7 @@ module output_stage
 
   clock_gate u_datapath_gate (
     .clk         (clk),
-    .enable      (datapath_busy),
+    .enable      (datapath_busy | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)
   );
@@ -435,7 +435,7 @@ module output_stage
   // keep iq_ready off its clock gate.
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (fifo_pop),
+    .enable      (fifo_pop | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
@@ -456,7 +456,7 @@ module output_stage
   // carry iq_ready to all 32 bits.
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_load),
+    .enable      (output_load | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );

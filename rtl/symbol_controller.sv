@@ -60,7 +60,7 @@ module symbol_controller (
 
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (strobe_seen | map_done | symbol_active | queue_valid),
+    .enable      (strobe_seen | map_done | symbol_active | queue_valid | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );

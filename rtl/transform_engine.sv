@@ -96,7 +96,7 @@ module transform_engine #(
 
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (symbol_active | map_write | map_pending),
+    .enable      (symbol_active | map_write | map_pending | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (engine_clk)
   );
@@ -786,13 +786,22 @@ module transform_engine #(
     map_collision = map_write && (symbol_active || request_read || write_valid);
   end
 
-  always @(posedge engine_clk) begin
-    assert (!(plan_transform && plan_pass))
-      else $error("a transform write and a pass write planned in one cycle");
-    assert (!read_pair_collision && !write_pair_collision && !read_write_collision)
-      else $error("bank conflict: more than one access to a bank in one cycle");
-    assert (!map_collision)
-      else $error("mapper write while a symbol runs");
+  // judged only once the reset has acted, since the registers start at random
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (!(plan_transform && plan_pass))
+        else $error("a transform write and a pass write planned in one cycle");
+      assert (!read_pair_collision && !write_pair_collision && !read_write_collision)
+        else $error("bank conflict: more than one access to a bank in one cycle");
+      assert (!map_collision)
+        else $error("mapper write while a symbol runs");
+    end
   end
 `endif
 

@@ -1194,6 +1194,8 @@ module pechora_tb;
     int next;
     int group;
     int id;
+    int status_id;
+    int misses_id;
     watchdog_limit = 400000;
     load_case("reset_fabric");
     power_up(8'h81, 1900, 1);
@@ -1210,13 +1212,28 @@ module pechora_tb;
     fabric_rst_n = 1'b0;
     wait_fabric(4);
 
-    // a read in the first cycle after the reset ends
+    // a read in the first cycle after the reset ends, two status reads right behind it
     id = ahb_issue(1'b1, 2'b10, 1'b0, ADDR_THRESHOLD, 3'd2, 32'd0, 0);
+    status_id = ahb_issue(1'b1, 2'b10, 1'b0, ADDR_STATUS, 3'd2, 32'd0, 0);
+    misses_id = ahb_issue(1'b1, 2'b10, 1'b0, ADDR_SYM_MISSES, 3'd2, 32'd0, 0);
     @(posedge fabric_clk);
     #3 fabric_rst_n = 1'b1;
-    ahb_wait(id);
+    ahb_wait(misses_id);
     if (ahb_error[id] || ahb_aborted[id] || ahb_rdata[id] != 32'h0000_0C00)
       fail($sformatf("read of THRESHOLD in the first cycle after fabric reset gave 0x%08h (error %0d)", ahb_rdata[id], ahb_error[id]));
+
+    // The fabric reset clears the status copies and the synchronizer of the status request. The
+    // core's values come back only after the request has passed both flip-flops and been captured,
+    // so the first three data phases after the synchronized reset still read the reset values.
+    if (ahb_time[misses_id] - ahb_time[id] > 2.5 * FABRIC_PERIOD)
+      fail("the status reads after fabric reset did not follow the first read back to back");
+    if (ahb_error[status_id] || ahb_aborted[status_id] || ahb_rdata[status_id] != 32'd0)
+      fail($sformatf("STATUS reads 0x%08h right after fabric reset, sooner than the status crossing can carry CFG_VALID",
+                     ahb_rdata[status_id]));
+    if (ahb_error[misses_id] || ahb_aborted[misses_id] || ahb_rdata[misses_id] != 32'd0)
+      fail($sformatf("SYM_MISSES reads %0d right after fabric reset, sooner than the status crossing can carry it",
+                     ahb_rdata[misses_id]));
+
     shadow_threshold = 3072;
     shadow_iterations = 8;
     reg_expect(ADDR_ITERATIONS, 32'd8, "ITERATIONS after fabric reset");
