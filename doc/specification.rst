@@ -46,8 +46,29 @@ sends that buffer with its cyclic prefix and taper.
    ======================== ======================================================= =============
 
 The sizing parameter is ``BUTTERFLIES`` in ``pechora_pkg``. The peak unit has
-one clip lane for each butterfly. The value is set by the trial synthesis
-(see the run records), and the cell table of the plan is corrected there.
+one clip lane for each butterfly. The trial synthesis gave 35,327 logic
+cells with one butterfly and 56,097 with two, so ``BUTTERFLIES`` is 1, the
+count nearest the planned 32,000. The plan's estimates are corrected below
+from module-level syntheses of the units (a guide only, since the flat
+netlist merges and buffers across them):
+
+.. table:: Cells by unit
+
+   ======================================= ============= ===============
+   unit                                    one butterfly two butterflies
+   ======================================= ============= ===============
+   transform engine with peak unit         23,322        41,802
+   output stage                            4,979         4,979
+   mapper                                  993           993
+   interleaver                             755           755
+   configuration crossing                  804           804
+   AHB-Lite registers                      245           245
+   symbol controller                       252           252
+   ======================================= ============= ===============
+
+The plan had estimated 28,000 cells for the engine and peak unit with two
+butterflies, and 2,500 for the output stage, whose 8-entry FIFO and two taper
+multipliers double it.
 
 Symbol format
 -------------

@@ -19,4 +19,5 @@ detailed placement (3_5) or, where marked, global placement (3_3).
    P3    ed54c42 3_5              -3.27      -58.62      n/a      n/a   n/a   core 2,146 x 1,531 um           placement_p2_p3.rst
    P4    64ed4a2 3_5              +0.22      0.00        n/a      n/a   n/a   core 2,147 x 1,531 um, 57%      placement_p4.rst
    E1    64ed4a2 early sign-off   n/a        n/a         n/a      n/a   n/a   PARTIAL, no failure             placement_p4.rst
+   P5    00ca57e 3_5 in CI        +0.06      0.00        n/a      n/a   n/a   core 2,146 x 1,531 um, 57%      placement_p5.rst
    ===== ======= ================ ========== =========== ======== ===== ===== =============================== =====================

@@ -82,5 +82,6 @@ their stages on the cases in ``tests/cases``. The early sign-off run on
 Not run: hold, the clock tree and the SRAM clock lead, global routing. The
 placer's routability estimate had 30.7% of the tiles overflowed, most of them
 over the SRAMs, where only Metal5 is free, so global routing must confirm the
-channels. The chains are planned but not stitched. Synthesis alone takes
-about 14 minutes, most of it in ABC.
+channels. The chains are planned but not stitched. Synthesis of this RTL
+takes under a minute, where the unpipelined RTL of P1 kept ABC busy for 14
+minutes.

@@ -32,6 +32,7 @@ lint:
 bench: $(BENCH)
 
 $(BENCH): $(RTL_FILES) $(CELL_MODELS) frontend_harness.sv frontend_bench.cpp
+	mkdir -p $(WORK)/obj
 	verilator --cc --exe --build -j 2 -O2 -Wno-fatal +define+FUNCTIONAL --top-module frontend_harness \
 	  -Mdir $(WORK)/obj -o frontend_bench lint.vlt $(CELL_MODELS) $(RTL_FILES) frontend_harness.sv \
 	  $(abspath frontend_bench.cpp)
