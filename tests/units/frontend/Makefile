@@ -60,7 +60,7 @@ timing:
 	  hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO; opt_clean -purge; autoname; \
 	  write_verilog -noattr -noexpr $(WORK)/timing/mapper.v" > /dev/null
 	NETLIST=$(WORK)/timing/mapper.v TOP=mapper LIMIT=$(TIMING_LIMIT) \
-	  sta -no_init -no_splash -exit timing.tcl | tee $(WORK)/timing/mapper.rpt
+	  sta -no_init -no_splash -exit ../timing.tcl | tee $(WORK)/timing/mapper.rpt
 	@grep -q '^TIMING PASS' $(WORK)/timing/mapper.rpt
 
 clean:

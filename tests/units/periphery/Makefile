@@ -62,7 +62,7 @@ timing:
 	  opt_clean -purge; autoname; write_verilog -noattr -noexpr $(BUILD)/timing/output_stage.v" > /dev/null
 	NETLIST=$(BUILD)/timing/output_stage.v TOP=output_stage LIMIT=$(TIMING_LIMIT) \
 	  LATE_INPUTS=iq_ready INPUT_LIMIT=$(INPUT_LIMIT) \
-	  sta -no_init -no_splash -exit $(HERE)/timing.tcl | tee $(BUILD)/timing/output_stage.rpt
+	  sta -no_init -no_splash -exit $(HERE)/../timing.tcl | tee $(BUILD)/timing/output_stage.rpt
 	@grep -q '^TIMING PASS' $(BUILD)/timing/output_stage.rpt
 
 clean:
