@@ -37,7 +37,7 @@ export RTL_FILES ?= $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.l
 export PACKAGE_FILE ?= $(PROJECT_ROOT)/rtl/pechora_pkg.sv
 export VERILOG_FILES ?= $(patsubst $(PROJECT_ROOT)/rtl/pechora_pkg.sv,$(PACKAGE_FILE),$(addprefix $(PROJECT_ROOT)/,$(RTL_FILES)))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PROJECT_ROOT)/constraints/pechora_ofdm.func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/pechora_ofdm.flow.sdc
 export PROJECT_SDC = $(SDC_FILE)
 export ABC_AREA = 1
 # The constant tables (512 x 15 bits at most) are ROMs in logic, above the
@@ -75,17 +75,16 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/placement_report.tcl
+# scan chains are stitched by location once the cells have a first place
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
-
-# clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-
-# repair
-export HOLD_SLACK_MARGIN = 0.05
 
 # run control
 export NUM_CORES = 8
 export OR_SEED = 42
 export SKIP_REPORT_METRICS = 1
+
+# clock tree, routing and finishing, apart so that a change there keeps the
+# placement (flow.mk keys the results on each part's content)
+include $(PROJECT_ROOT)/flow/backend.mk

@@ -11,7 +11,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(FLOW_WORK) APPROVED_DIR=$(APPROVED_DIR)
 
-.PHONY: flow-inputs approved synth floorplan place check-floorplan check-floorplan-bad check-flow-bad trial-synthesis early
+.PHONY: flow-inputs back-inputs approved synth floorplan place cts grt route finish signoff check-floorplan check-floorplan-bad check-flow-bad trial-synthesis early
 
 # approved cell list
 approved: $(APPROVED_DIR)/removed_cells.txt
@@ -23,19 +23,34 @@ $(APPROVED_DIR)/removed_cells.txt: $(PROJECT_ROOT)/flow/scripts/approved_cells.p
 		$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 		$(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib
 
-# input stamp
+# input stamps
 # A new checkout gives every file a new date, and a stale build folder can hold
 # results that look newer than changed sources, so we key the results on the
-# content of the flow's inputs and start afresh when it changes.
-FLOW_INPUTS = $(shell cd $(PROJECT_ROOT) && git ls-files rtl constraints flow design.json 2>/dev/null)
-FLOW_INPUT_HASH = $(shell cd $(PROJECT_ROOT) && cat $(FLOW_INPUTS) | sha256sum | cut -c1-16)
+# content of the flow's inputs. A change before the clock tree starts the flow
+# afresh; a change to the back end (flow/backend.mk and its hooks) removes the
+# results from the clock tree on and keeps the placement. This file only drives
+# the stages and is left out.
+BACK_FILES = flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/grt_pre.tcl
+FRONT_INPUTS = $(filter-out $(BACK_FILES) flow/flow.mk,$(shell cd $(PROJECT_ROOT) && git ls-files rtl constraints flow design.json 2>/dev/null))
+FRONT_HASH = $(shell cd $(PROJECT_ROOT) && cat $(FRONT_INPUTS) | sha256sum | cut -c1-16)
+BACK_HASH = $(shell cd $(PROJECT_ROOT) && cat $(BACK_FILES) | sha256sum | cut -c1-16)
+BACK_STAGES = 4_* 5_* 6_* route.guide maze.log
 
 flow-inputs:
 	@mkdir -p $(FLOW_WORK)
-	@if [ "$$(cat $(FLOW_WORK)/inputs.sha 2>/dev/null)" != "$(FLOW_INPUT_HASH)" ]; then \
+	@if [ "$$(cat $(FLOW_WORK)/inputs.sha 2>/dev/null)" != "$(FRONT_HASH)" ]; then \
 		echo "flow inputs changed, starting the flow afresh"; \
-		rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects; \
-		echo $(FLOW_INPUT_HASH) > $(FLOW_WORK)/inputs.sha; \
+		rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_WORK)/back_inputs.sha; \
+		echo $(FRONT_HASH) > $(FLOW_WORK)/inputs.sha; \
+	fi
+
+back-inputs: flow-inputs
+	@if [ "$$(cat $(FLOW_WORK)/back_inputs.sha 2>/dev/null)" != "$(BACK_HASH)" ]; then \
+		echo "back-end inputs changed, starting again from the clock tree"; \
+		for dir in results logs reports; do \
+			(cd $(FLOW_WORK)/$$dir/ihp-sg13g2/pechora_ofdm/base 2>/dev/null && rm -rf $(BACK_STAGES)); \
+		done; \
+		echo $(BACK_HASH) > $(FLOW_WORK)/back_inputs.sha; \
 	fi
 
 # flow stages
@@ -47,6 +62,18 @@ floorplan: synth
 
 place: floorplan
 	cd $(PROJECT_ROOT) && $(ORFS) place
+
+cts: place back-inputs
+	cd $(PROJECT_ROOT) && $(ORFS) cts
+
+grt: cts
+	cd $(PROJECT_ROOT) && $(ORFS) grt
+
+route: grt
+	cd $(PROJECT_ROOT) && $(ORFS) route
+
+finish: route
+	cd $(PROJECT_ROOT) && $(ORFS) finish
 
 # floorplan, scan and settings check
 CHECK_FLOORPLAN = CHECK_DATABASE=$(FLOW_RESULTS)/3_place.odb CHECK_SETTINGS=flow/config.mk \
@@ -94,3 +121,15 @@ trial-synthesis: approved
 early: place
 	cd $(PROJECT_ROOT) && signoff run signoff/pechora_ofdm.toml \
 		--early $(FLOW_RESULTS)/3_place.odb --out build/early/run1
+
+# full sign-off
+# The flow to GDS, the sign-off command in both modes at every corner, then the
+# project's own checks on the files that sign-off exported. The target fails if
+# either fails; the own checks run even when sign-off reports a failure.
+SIGNOFF_RUN = $(PROJECT_ROOT)/build/signoff/pechora_ofdm
+
+signoff: finish
+	cd $(PROJECT_ROOT) && status=0; \
+	signoff run signoff/pechora_ofdm.toml --out $(SIGNOFF_RUN) || status=1; \
+	$(MAKE) -k own-checks SIGNOFF_OUT=$(SIGNOFF_RUN) || status=1; \
+	exit $$status

@@ -44,7 +44,7 @@ flow_job=$!
 
 step generated bash -c 'python3 scripts/gen_tables.py && python3 model/gen_cases.py && git diff --exit-code -- rtl/pechora_tables.sv tests/cases'
 step units make units
-step signoff-rtl signoff run signoff/pechora_ofdm.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff-rtl
+step signoff-rtl signoff run signoff/pechora_ofdm.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-rtl
 
 wait "$flow_job"
 echo "== place"

@@ -1,0 +1,75 @@
+# global routing capacity
+# The placer read a flat 0.3 (routing_layers.tcl). For routing we leave more
+# of Metal2, where the cells' pins are reached, and of Metal3 free, which keeps
+# detailed routing short, and use almost all of Metal4 and Metal5.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# antenna diodes at the SRAMs
+# The SRAM's abstract has no antenna values, so repair_antennas cannot see the
+# gates behind its input pins, nor the length of wire that its outputs give the
+# gates they drive. Each SRAM input driven by logic gets an sg13g2_antennanp
+# just outside the SRAM's halo, in line with the pin, and each gate that an
+# SRAM output drives gets one beside it. Tie-driven inputs are left out: the
+# tie cell stands next to the pin and its drain is the diode.
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set gap [expr {int(($halo_y + 0.5) * $units)}]
+set row_height [$diode_master getHeight]
+set diodes 0
+
+proc add_diode { block master net x y } {
+  global sram_diode_index
+  if { ![info exists sram_diode_index] } {
+    set sram_diode_index 0
+  }
+  set diode [odb::dbInst_create $block $master "sram_antenna_$sram_diode_index"]
+  incr sram_diode_index
+  [$diode findITerm A] connect $net
+  $diode setLocation [expr {int($x)}] [expr {int($y)}]
+  $diode setPlacementStatus PLACED
+}
+
+foreach sram [$block getInsts] {
+  if { ![[$sram getMaster] isBlock] } {
+    continue
+  }
+  set box [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [$iterm isOutputSignal] } {
+      foreach sink [$net getITerms] {
+        if { [$sink isInputSignal] && [$sink getInst] ne $sram } {
+          lassign [$sink getAvgXY] ok x y
+          add_diode $block $diode_master $net $x $y
+          incr diodes
+        }
+      }
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if { $y - [$box yMin] < [$box yMax] - $y } {
+      set y [expr {[$box yMin] - $gap - $row_height}]
+    } else {
+      set y [expr {[$box yMax] + $gap}]
+    }
+    add_diode $block $diode_master $net $x $y
+    incr diodes
+  }
+}
+detailed_placement
+global_connect
+check_placement -verbose
+utl::info FLW 581 "$diodes antenna diodes placed at the SRAMs' pins and at the gates their outputs drive"
