@@ -98,6 +98,35 @@ upright Metal4 supply pins (VDD!, VDDARRAY!, VSS!) and join TopMetal1 above.
 TopMetal2 is left to the chip. The flow checks that every supply pin is on
 its net and that every SRAM supply shape reaches the grid.
 
+Scan chains
+-----------
+
+``flow/floorplan.tcl`` replaces every flip-flop with its scan twin before
+the power grid exists (scan_replace fails on this kit once the grid is
+built). After the first global placement ``flow/scan_stitch.tcl`` stitches
+the chains by location: the flip-flops of each clock are ordered along a
+serpentine through 40 um horizontal strips and cut into chains of equal
+length, so that no chain mixes clocks and no lock-up latch is needed.
+
+.. table:: Scan chains
+
+   ============== ============ ====================== ==============================
+   chains         clock        length (flip-flops)    ports
+   ============== ============ ====================== ==============================
+   0 to 14        core_clk     319 or 320             scan_in[0:14], scan_out[0:14]
+   15             fabric_clk   169                    scan_in[15], scan_out[15]
+   ============== ============ ====================== ==============================
+
+No chain ends on the first stage of a synchronizer (``sync_cell`` or
+``reset_sync``): such a flip-flop would be moved one place up its chain. The
+scan outputs leave the tie cells that held them low in the RTL and take the
+last flip-flop of their chain. The flow reads the functional constraints
+with ``scan_en`` free (``constraints/pechora_ofdm.flow.sdc``), so that the
+paths from each Q to the next scan data input get hold repair at the fast
+corner; the functional and shift modes of sign-off hold ``scan_en`` by case
+analysis. ``scripts/scan_shift.py`` shifts a pattern through every chain of
+the final netlist.
+
 Clocking
 --------
 

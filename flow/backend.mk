@@ -23,6 +23,9 @@ export SETUP_SLACK_MARGIN = 0.05
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Diodes at the SRAM inputs stand this far from the SRAM's edge, in um: just
+# outside the 20 um halo (MACRO_PLACE_HALO), which the grid stage no longer sees.
+export SRAM_DIODE_GAP = 20.5
 
 # detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -8,6 +8,12 @@
 #    R9). The SRAMs' read access then has that much more of the period.
 # 3. Setup and hold repair at both corners, and legal placement.
 
+# the tree as built, for restarts of this hook
+orfs_write_db $::env(RESULTS_DIR)/4_0_cts_tree.odb
+set record [open $::env(RESULTS_DIR)/4_0_sram_clock_nets.txt w]
+puts $record $::sram_clock_nets
+close $record
+
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
@@ -24,7 +30,9 @@ proc mean_arrival {} {
   set count 0
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
     dict for {corner seconds} $corners {
-      dict incr sums $corner 0
+      if { ![dict exists $sums $corner] } {
+        dict set sums $corner 0.0
+      }
       dict set sums $corner [expr {[dict get $sums $corner] + $seconds * 1e9}]
     }
     incr count
@@ -68,7 +76,10 @@ proc tree_nets { net } {
     }
     set inst [$iterm getInst]
     if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
-      lappend found {*}[tree_nets [[$inst findITerm X] getNet]]
+      set output [[$inst findITerm X] getNet]
+      if { $output ne "NULL" } {
+        lappend found {*}[tree_nets $output]
+      }
     }
   }
   return $found
@@ -119,6 +130,13 @@ set master [[ord::get_db] findMaster sg13g2_buf_16]
 set means [mean_arrival]
 utl::info FLW 574 [format "mean core_clk register arrival %.3f ns slow, %.3f ns fast" [dict get $means slow] [dict get $means fast]]
 
+# the tree nets each SRAM may tap, found before any tap is added
+set choices_of {}
+foreach entry $::sram_clock_nets {
+  lassign $entry sram_name net_name
+  dict set choices_of $sram_name [candidates $net_name]
+}
+
 # first choice for every SRAM
 # The new buffer adds about 0.15 ns at the slow corner.
 set taps {}
@@ -126,7 +144,7 @@ foreach entry $::sram_clock_nets {
   lassign $entry sram_name net_name
   set sram [$::cts_block findInst $sram_name]
   lassign [[$sram findITerm A_CLK] getAvgXY] ok x y
-  set choices [candidates $net_name]
+  set choices [dict get $choices_of $sram_name]
   set target [expr {[dict get $means slow] - $::lead_target - 0.15}]
   lassign [choose_tap $choices $target $x $y {}] tap slow tx ty
   set index [llength $taps]

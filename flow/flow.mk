@@ -11,7 +11,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(FLOW_WORK) APPROVED_DIR=$(APPROVED_DIR)
 
-.PHONY: flow-inputs back-inputs approved synth floorplan place cts grt route finish signoff check-floorplan check-floorplan-bad check-flow-bad trial-synthesis early
+.PHONY: flow-inputs back-inputs approved synth floorplan place cts grt route finish eco signoff check-floorplan check-floorplan-bad check-flow-bad trial-synthesis early
 
 # approved cell list
 approved: $(APPROVED_DIR)/removed_cells.txt
@@ -121,6 +121,22 @@ trial-synthesis: approved
 early: place
 	cd $(PROJECT_ROOT) && signoff run signoff/pechora_ofdm.toml \
 		--early $(FLOW_RESULTS)/3_place.odb --out build/early/run1
+
+# ECO on the routed database
+# A copy of the base run's routed and filled database goes into the flow
+# variant "eco", where flow/eco.tcl repairs it (with sign-off's parasitics when
+# a sign-off run has written them) and the stock final report and GDS steps
+# follow. ECO_INPUT_SPEF names that run's parasitics folder.
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pechora_ofdm/eco
+ECO_INPUT_SPEF ?=
+
+eco: finish
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/pechora_ofdm/eco $(FLOW_WORK)/reports/ihp-sg13g2/pechora_ofdm/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	cd $(PROJECT_ROOT) && $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco ECO_SPEF_DIR=$(ECO_INPUT_SPEF)
+	cd $(PROJECT_ROOT) && $(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # full sign-off
 # The flow to GDS, the sign-off command in both modes at every corner, then the

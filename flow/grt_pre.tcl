@@ -18,8 +18,7 @@ set_global_routing_layer_adjustment Metal5 0.15
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set gap [expr {int(($halo_y + 0.5) * $units)}]
+set gap [expr {int($::env(SRAM_DIODE_GAP) * $units)}]
 set row_height [$diode_master getHeight]
 set diodes 0
 

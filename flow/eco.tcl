@@ -1,0 +1,135 @@
+# ECO on the routed database
+# Run by `make eco` in the flow variant "eco", on a copy of the routed and
+# filled database of the base run (6_1_fill.odb and 6_1_fill.sdc). With
+# ECO_SPEF_DIR set, timing reads sign-off's parasitics (one SPEF for each
+# corner); otherwise the routed database is extracted with the platform's
+# rules. The round: fill out, repair of slew, capacitance, fanout, setup and
+# hold with unchanged cells locked, legal placement, the wires of every net
+# whose pins changed or moved taken off, incremental global and detailed
+# routing, antenna repair, fill and supply connection again. The result is the
+# variant's 6_1_fill.odb, which the stock final report and GDS steps take.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc eco_parasitics { source } {
+  if { $source eq "signoff" && [info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne "" } {
+    foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
+      set path $::env(ECO_SPEF_DIR)/$file
+      if { ![file exists $path] } {
+        utl::error FLW 591 "no parasitics $path"
+      }
+      read_spef -corner $corner $path
+    }
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  }
+}
+
+proc eco_report { label } {
+  utl::info FLW 592 [format "%s: setup %.3f ns (TNS %.3f), hold %.3f ns" $label \
+    [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd min]]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+eco_parasitics signoff
+eco_report "before the ECO"
+
+set block [ord::get_db_block]
+
+# what each instance and net was, to find what the repair changed
+proc eco_snapshot { block } {
+  set state {}
+  foreach inst [$block getInsts] {
+    dict set state inst [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set state net [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+remove_fillers
+set before [eco_snapshot $block]
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+foreach inst $locked {
+  if { [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# nets whose pins changed or moved lose their wires
+set after [eco_snapshot $block]
+set changed {}
+dict for {name was} [dict get $after inst] {
+  if { ![dict exists $before inst $name] || [dict get $before inst $name] ne $was } {
+    dict set changed $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $before net $name] || [dict get $before net $name] ne [dict get $after net $name]}]
+  if { !$touched } {
+    foreach iterm [$net getITerms] {
+      if { [dict exists $changed [[$iterm getInst] getName]] } {
+        set touched 1
+        break
+      }
+    }
+  }
+  if { $touched && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 593 "[dict size $changed] instances new, resized or moved; $rerouted nets to route again"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]
+if { [info exists ::env(OR_SEED)] } {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+for { set round 0 } { $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] } { incr round } {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# the changed wires are new, so the result is extracted afresh
+eco_parasitics extracted
+eco_report "after the ECO"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
