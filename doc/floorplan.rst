@@ -133,8 +133,53 @@ Clocking
 Both clocks enter from ports: ``core_clk`` at the north edge and
 ``fabric_clk`` on the west edge beside the AHB-Lite pins. Every unit's clock
 passes through a ``clock_gate`` (sg13g2_slgcp_1), and the port-event
-registers run on the free-running clocks. The clock tree is not built yet;
-the plan for it is a ``core_clk`` tree within the kit's fanout limit of 8,
-with the SRAM clock pins 0.6 to 1.0 ns ahead of the mean register arrival at
-the slow corner and at least 0.25 ns ahead at the fast corner (design review
-R9), which ``scripts/sram_clock_lead.tcl`` measures at both corners.
+registers run on the free-running clocks.
+
+The clock tree stage (``flow/backend.mk``) builds both trees with clusters
+of at most 8 sinks, the kit's fanout limit, and buffers every 100 um at the
+root. The SRAMs are clocked ahead of their registers (design review R9):
+
+1. ``flow/cts_pre.tcl`` takes the eight SRAM clock pins off their nets
+   (``u_engine.engine_clk`` behind the engine's clock gate for the four PAPR
+   banks, ``core_clk`` for the interleaver and output buffers) before the
+   tree is built, so that the tree builder balances the registers alone.
+2. ``flow/cts_post.tcl`` reads the SDC again with the tree in place, so
+   that the port budgets follow the tree, and drives each SRAM clock pin
+   from a new sg13g2_buf_16 on the net of that SRAM's old clock tree whose
+   arrival is nearest 0.8 ns ahead of the mean core_clk register arrival at
+   the slow corner, with a small weight on distance. A tap whose lead falls
+   outside 0.6 to 1.0 ns at the slow corner, or under 0.25 ns at the fast
+   corner, moves to the next net. The engine banks stay behind the engine's
+   clock gate.
+3. Setup and hold are then repaired at both corners, with 0.05 ns of margin,
+   and the hook writes the leads to ``4_sram_clock_lead.rpt``.
+
+``scripts/sram_clock_lead.tcl`` reports the lead of each SRAM, and the
+insertion delay and skew of each clock's registers, at one corner a session;
+``make own-check-lead`` runs it at the slow and fast corners on the
+database and parasitics of the sign-off run.
+
+Routing and finishing
+---------------------
+
+Signals route on Metal2 to Metal5 (Metal1 carries the cells' pins and
+rails). The placer reads a flat capacity reduction of 0.3; global routing
+(``flow/grt_pre.tcl``) leaves 65% of Metal2 and 50% of Metal3 free, where
+the pins are reached, and 15% of Metal4 and Metal5.
+
+The SRAM's abstract has no antenna values, so ``repair_antennas`` cannot
+see the gates behind its inputs, nor the wire that its outputs bring to the
+gates they drive. Before global routing, each SRAM input driven by logic gets
+an sg13g2_antennanp just outside the 20 um halo, in line with its pin, and
+each gate that an SRAM output drives gets one beside it; inputs tied by a
+tie cell are left out, as the tie cell's drain serves. Antennas are then
+repaired after global routing (5 rounds at most) and after detailed routing
+(3 rounds at most). The rows are filled with sg13g2_fill_1 to _8 only: the
+kit's decap cells break rule M1.b. No metal density fill is added.
+
+Fixes on the routed database are a scripted stage, ``make eco``
+(``flow/eco.tcl``): in a flow variant of its own, with sign-off's
+parasitics when a sign-off run has written them, it repairs slew,
+capacitance, fanout, setup and hold with the unchanged cells locked, routes
+again the nets whose pins changed or moved, repairs antennas, fills, and
+hands the result to the stock final report and GDS steps.

@@ -32,3 +32,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # fill cells only: the kit's decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# GDS: the stream step merges GDS_FILES alone, so the SRAM's layout joins them
+export GDS_FILES += $(ADDITIONAL_GDS)

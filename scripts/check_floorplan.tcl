@@ -76,9 +76,11 @@ foreach {side gap} [list west [expr {[$core xMin] - [$die xMin]}] south [expr {[
 }
 
 # starting utilization
-# The core is sized before placement, so the buffers that buffer_ports and
-# repair_design add later (named input, output, fanout, wire and so on) are
-# left out of the sum.
+# The core is sized before placement, so what the flow adds later is left out
+# of the sum: the buffers of buffer_ports and repair (named input, output,
+# fanout, wire and so on), the clock tree (clkbuf, clkload, delaybuf and the
+# SRAM clock taps), hold buffers, antenna diodes and fill. The check then
+# reads the same figure on a placed and on a final database.
 set cell_area 0
 set macro_area 0
 set macros [dict create]
@@ -88,7 +90,9 @@ foreach inst [$block getInsts] {
   if { [$master isBlock] } {
     set macro_area [expr {$macro_area + $area}]
     dict set macros [string map {/ . \\ {}} [$inst getName]] $inst
-  } elseif { ![regexp {^(input|output|fanout|wire|max_cap|max_length|split|rebuffer)\d+$} [$inst getName]] } {
+  } elseif { ![regexp {^(input|output|fanout|wire|max_cap|max_length|split|rebuffer|load_slew|hold|clkload)\d+$} [$inst getName]]
+             && ![regexp {^(clkbuf_|delaybuf_|sram_clock_tap_|sram_antenna_|ANTENNA_|FILLER_)} [$inst getName]]
+             && ![regexp {^sg13g2_(fill|decap|antennanp)} [$master getName]] } {
     set cell_area [expr {$cell_area + $area}]
   }
 }

@@ -16,10 +16,10 @@ SLOW_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 FAST_SPEF ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 
 .PHONY: own-checks own-checks-bad own-check-approved own-check-xcheck own-check-xcheck-synth \
-	own-check-current own-check-lead own-check-scan
+	own-check-current own-check-lead own-check-scan own-check-floorplan
 
 # Run with make -k to see every failure.
-own-checks: own-check-approved own-check-xcheck own-check-current own-check-lead own-check-scan
+own-checks: own-check-approved own-check-xcheck own-check-current own-check-lead own-check-scan own-check-floorplan
 
 own-check-approved:
 	cd $(CHECKS_ROOT) && APPROVED_LIST=$(APPROVED_LIST) DESIGN=$(FINAL_ODB) \
@@ -45,6 +45,12 @@ own-check-lead:
 
 own-check-scan:
 	cd $(CHECKS_ROOT) && python3 scripts/scan_shift.py $(FINAL_NETLIST)
+
+# starting utilization and outline, pin sides, SRAM places and orientation, on
+# the final database (its bad case is make check-floorplan-bad)
+own-check-floorplan:
+	cd $(CHECKS_ROOT) && CHECK_DATABASE=$(FINAL_ODB) CHECK_SETTINGS=flow/config.mk \
+		$(OPENROAD_TCL) scripts/check_floorplan.tcl
 
 # bad inputs
 # Each check must fail on its bad input with the message given, and the grid
