@@ -45,7 +45,9 @@ Ports
 
 All ports are sampled or launched on the rising edge. The scan chains are
 stitched during layout; in the RTL ``scan_in`` is unused and ``scan_out`` is
-tied low. In functional use ``scan_en`` and ``test_mode`` are 0.
+tied low. In the laid-out netlist each ``scan_out`` bit is the AND of its
+chain's last flip-flop and ``scan_en``, so it stays low whenever ``scan_en`` is
+0, as in the RTL. In functional use ``scan_en`` and ``test_mode`` are 0.
 
 Links
 -----

@@ -5,11 +5,14 @@
 # SCAN_CHAINS_FABRIC chains on fabric_clk on the ports after them. The flip-flops
 # of a clock are ordered along a serpentine through horizontal strips and cut
 # into chains of equal length. No chain ends on the first stage of a
-# synchronizer: such a flip-flop is moved one place up its chain.
+# synchronizer: such a flip-flop is moved one place up its chain. Each scan_out
+# port is driven by an AND of the chain's last Q and scan_en, so that it stays
+# low in functional mode (Pechora-OFDM interface, scan ports).
 
 set ::scan_block [ord::get_db_block]
 set ::scan_units [expr {double([$::scan_block getDbUnitsPerMicron])}]
 set ::scan_strip_um 40.0
+set ::scan_out_gate_master sg13g2_and2_1
 
 proc scan_flops_of { clock } {
   set flops {}
@@ -114,7 +117,16 @@ proc scan_stitch { chain port_index } {
       odb::dbNet_destroy $old
     }
   }
-  $output connect $previous
+  # scan_out is held low outside shift: an AND gate with scan_en drives the port
+  set gate [odb::dbInst_create $::scan_block [[ord::get_db] findMaster $::scan_out_gate_master] "scan_out_gate_$port_index"]
+  if { $gate eq "NULL" } {
+    utl::error FLW 548 "cannot create the scan_out gate of chain $port_index"
+  }
+  set gated [odb::dbNet_create $::scan_block "scan_out_gated_$port_index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_en
+  [$gate findITerm X] connect $gated
+  $output connect $gated
   return $chain
 }
 

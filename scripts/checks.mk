@@ -95,4 +95,4 @@ own-checks-bad:
 		"ideal clocks" "outside 0.6 to 1.0 ns" "FAIL: 8 of 8")
 	$(call must_pass,scan-good,python3 scripts/scan_shift.py tests/cases/scan_chains.v)
 	$(call must_fail,scan,python3 scripts/scan_shift.py tests/cases/scan_broken.v,\
-		"chain  7: cut after u_c7_0" "SCAN chain 11 failed" "FAIL: chains 7")
+		"chain  7: cut after u_c7_0" "chain 13: cut after u_c13_0" "SCAN chain 11 failed" "FAIL: chains 7")

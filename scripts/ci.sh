@@ -54,6 +54,7 @@ if [ "$(cat "$LOGS/place.status")" = 0 ]; then
   step check-floorplan make check-floorplan
   step check-floorplan-bad make check-floorplan-bad
   step check-flow-bad make check-flow-bad
+  step own-checks-bad make own-checks-bad
   step early signoff run signoff/pechora_ofdm.toml --early build/flow/results/ihp-sg13g2/pechora_ofdm/base/3_place.odb --out build/ci/early
 else
   echo "FAIL place (last lines of $LOGS/place.log follow)"

@@ -194,8 +194,21 @@ def trace_chains(netlist):
     outputs = {netlist.find(f"scan_out[{i}]"): i for i in range(CHAINS)}
     cells = {name: (master, pins) for master, name, pins in netlist.cells}
 
+    # scan_en and the nets its buffers drive: an AND gate with one of these on
+    # its other input passes the chain (the scan_out gates)
+    enables, queue = set(), [netlist.find("scan_en")]
+    while queue:
+        net = queue.pop()
+        if net in enables:
+            continue
+        enables.add(net)
+        for master, name, pin in loads[net]:
+            if re.match(r"sg13g2_buf_\d", master) and pin == "A":
+                queue.append(netlist.find(cells[name][1]["X"][0]))
+
     def reach(net, inverted):
-        """Scan inputs and scan_out ports behind a net, through buffers and inverters."""
+        """Scan inputs and scan_out ports behind a net, through buffers, inverters
+        and AND gates enabled by scan_en."""
         found, ports, queue, seen = [], [], [(net, inverted)], set()
         while queue:
             net, inverted = queue.pop()
@@ -211,6 +224,10 @@ def trace_chains(netlist):
                     queue.append((netlist.find(cells[name][1]["X"][0]), inverted))
                 elif re.match(r"sg13g2_inv_\d", master) and pin == "A":
                     queue.append((netlist.find(cells[name][1]["Y"][0]), not inverted))
+                elif re.match(r"sg13g2_and2_\d", master) and pin in ("A", "B"):
+                    other = cells[name][1].get("B" if pin == "A" else "A")
+                    if other and len(other) == 1 and netlist.find(other[0]) in enables:
+                        queue.append((netlist.find(cells[name][1]["X"][0]), inverted))
         return found, ports
 
     chains, problems = {}, {}

@@ -1,4 +1,5 @@
-// Chain netlist with a cut chain (7) and a chain held in capture (11), for the scan shift check
+// Chain netlist with a cut chain (7), a chain held in capture (11) and a chain
+// whose output gate is not enabled by scan_en (13), for the scan shift check
 module pechora_ofdm (core_clk, core_rst_n, enc_valid, enc_ready, enc_data, enc_layer, enc_first,
   sym_strobe, iq_valid, iq_ready, iq_data, fabric_clk, fabric_rst_n, ahb_hsel, ahb_haddr,
   ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata, ahb_hready, ahb_hreadyout, ahb_hresp,
@@ -69,8 +70,12 @@ module pechora_ofdm (core_clk, core_rst_n, enc_valid, enc_ready, enc_data, enc_l
   sg13g2_sdfrbpq_1 u_c3_0 (.CLK(clock_a), .D(sym_strobe), .RESET_B(core_rst_n), .SCD(scan_in[3]), .SCE(shift), .Q(c3_q));
   sg13g2_inv_1 u_c3_out (.A(c3_q), .Y(scan_out[3]));
 
-  // chains 4 to 14, one flop each
-  sg13g2_sdfrbpq_1 u_c4_0 (.CLK(clock_a), .D(low), .RESET_B(core_rst_n), .SCD(scan_in[4]), .SCE(shift), .Q(scan_out[4]));
+  // chain 4 leaves through the AND gate with scan_en that holds scan_out low
+  wire c4_q;
+  sg13g2_sdfrbpq_1 u_c4_0 (.CLK(clock_a), .D(low), .RESET_B(core_rst_n), .SCD(scan_in[4]), .SCE(shift), .Q(c4_q));
+  sg13g2_and2_1 u_c4_out (.A(c4_q), .B(shift), .X(scan_out[4]));
+
+  // chains 5 to 14, one flop each
   sg13g2_sdfrbpq_1 u_c5_0 (.CLK(clock_b), .D(low), .RESET_B(core_rst_n), .SCD(scan_in[5]), .SCE(shift), .Q(scan_out[5]));
   sg13g2_sdfrbpq_1 u_c6_0 (.CLK(clock_a), .D(low), .RESET_B(core_rst_n), .SCD(scan_in[6]), .SCE(shift), .Q(scan_out[6]));
   sg13g2_sdfrbpq_1 u_c7_0 (.CLK(clock_b), .D(low), .RESET_B(core_rst_n), .SCD(scan_in[7]), .SCE(shift), .Q(c7_q));
@@ -80,7 +85,9 @@ module pechora_ofdm (core_clk, core_rst_n, enc_valid, enc_ready, enc_data, enc_l
   sg13g2_sdfrbpq_1 u_c10_0 (.CLK(clock_a), .D(low), .RESET_B(core_rst_n), .SCD(scan_in[10]), .SCE(shift), .Q(scan_out[10]));
   sg13g2_sdfrbpq_1 u_c11_0 (.CLK(clock_b), .D(low), .RESET_B(core_rst_n), .SCD(scan_in[11]), .SCE(low), .Q(scan_out[11]));
   sg13g2_sdfrbpq_1 u_c12_0 (.CLK(clock_a), .D(low), .RESET_B(core_rst_n), .SCD(scan_in[12]), .SCE(shift), .Q(scan_out[12]));
-  sg13g2_sdfrbpq_1 u_c13_0 (.CLK(clock_b), .D(low), .RESET_B(core_rst_n), .SCD(scan_in[13]), .SCE(shift), .Q(scan_out[13]));
+  wire c13_q;
+  sg13g2_sdfrbpq_1 u_c13_0 (.CLK(clock_b), .D(low), .RESET_B(core_rst_n), .SCD(scan_in[13]), .SCE(shift), .Q(c13_q));
+  sg13g2_and2_1 u_c13_out (.A(c13_q), .B(test_mode), .X(scan_out[13]));
   sg13g2_sdfrbpq_1 u_c14_0 (.CLK(clock_a), .D(low), .RESET_B(core_rst_n), .SCD(scan_in[14]), .SCE(shift), .Q(scan_out[14]));
 
   // chain 15 on the fabric clock

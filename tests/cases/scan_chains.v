@@ -68,8 +68,12 @@ module pechora_ofdm (core_clk, core_rst_n, enc_valid, enc_ready, enc_data, enc_l
   sg13g2_sdfrbpq_1 u_c3_0 (.CLK(clock_a), .D(sym_strobe), .RESET_B(core_rst_n), .SCD(scan_in[3]), .SCE(shift), .Q(c3_q));
   sg13g2_inv_1 u_c3_out (.A(c3_q), .Y(scan_out[3]));
 
-  // chains 4 to 14, one flop each
-  sg13g2_sdfrbpq_1 u_c4_0 (.CLK(clock_a), .D(low), .RESET_B(core_rst_n), .SCD(scan_in[4]), .SCE(shift), .Q(scan_out[4]));
+  // chain 4 leaves through the AND gate with scan_en that holds scan_out low
+  wire c4_q;
+  sg13g2_sdfrbpq_1 u_c4_0 (.CLK(clock_a), .D(low), .RESET_B(core_rst_n), .SCD(scan_in[4]), .SCE(shift), .Q(c4_q));
+  sg13g2_and2_1 u_c4_out (.A(c4_q), .B(shift), .X(scan_out[4]));
+
+  // chains 5 to 14, one flop each
   sg13g2_sdfrbpq_1 u_c5_0 (.CLK(clock_b), .D(low), .RESET_B(core_rst_n), .SCD(scan_in[5]), .SCE(shift), .Q(scan_out[5]));
   sg13g2_sdfrbpq_1 u_c6_0 (.CLK(clock_a), .D(low), .RESET_B(core_rst_n), .SCD(scan_in[6]), .SCE(shift), .Q(scan_out[6]));
   sg13g2_sdfrbpq_1 u_c7_0 (.CLK(clock_b), .D(low), .RESET_B(core_rst_n), .SCD(scan_in[7]), .SCE(shift), .Q(scan_out[7]));
