@@ -1,13 +1,15 @@
 # ECO on the routed database
 # Run by `make eco` in the flow variant "eco", on a copy of the routed and
 # filled database of the base run (6_1_fill.odb and 6_1_fill.sdc). With
-# ECO_SPEF_DIR set, timing reads sign-off's parasitics (one SPEF for each
-# corner); otherwise the routed database is extracted with the platform's
-# rules. The round: fill out, repair of slew, capacitance, fanout, setup and
-# hold with unchanged cells locked, legal placement, the wires of every net
-# whose pins changed or moved taken off, incremental global and detailed
-# routing, antenna repair, fill and supply connection again. The result is the
-# variant's 6_1_fill.odb, which the stock final report and GDS steps take.
+# ECO_SPEF_DIR set, the first round reads sign-off's parasitics (one SPEF for
+# each corner); otherwise, and after every round, the routed database is
+# extracted with the kit's rules at sign-off's corner scaling. A round: fill
+# out, repair of slew, capacitance, fanout, setup and hold with unchanged cells
+# locked, legal placement, the wires of every net whose pins changed or moved
+# taken off, incremental global and detailed routing, antenna repair, fill and
+# supply connection again. Rounds repeat while misses remain, up to ECO_ROUNDS
+# (default 2). The result is the variant's 6_1_fill.odb, which the stock final
+# report and GDS steps take.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
@@ -16,6 +18,12 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Sign-off extracts the slow corner with the kit's rules at 1.12 times their
+# capacitance and the fast corner at 0.88 times (maximum and minimum RC,
+# Pechora-OFDM specification, sign-off corners); the extracted source does the
+# same with the flow's copy of those rules.
+set ::eco_cap_scale {slow 1.12 fast 0.88}
 
 proc eco_parasitics { source } {
   if { $source eq "signoff" && [info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne "" } {
@@ -26,22 +34,43 @@ proc eco_parasitics { source } {
       }
       read_spef -corner $corner $path
     }
-  } else {
+    return
+  }
+  if { ![info exists ::eco_extraction_corner] } {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set ::eco_extraction_corner 1
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set nominal $::env(RESULTS_DIR)/6_0_eco_nominal.spef
+  write_spef $nominal
+  set stream [open $nominal]
+  set text [read $stream]
+  close $stream
+  if { [string first "*C_UNIT 1 PF" $text] < 0 } {
+    utl::error FLW 594 "the extracted parasitics have no *C_UNIT 1 PF line"
+  }
+  dict for {corner scale} $::eco_cap_scale {
+    set path $::env(RESULTS_DIR)/6_0_eco_$corner.spef
+    set stream [open $path w]
+    puts -nonewline $stream [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $stream
+    read_spef -corner $corner $path
   }
 }
 
+# reports the state and returns the number of misses: slew, capacitance and
+# fanout violations and endpoints with negative setup or hold slack
 proc eco_report { label } {
-  utl::info FLW 592 [format "%s: setup %.3f ns (TNS %.3f), hold %.3f ns" $label \
-    [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd min]]
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  utl::info FLW 592 [format "%s: setup %.3f ns (TNS %.3f), hold %.3f ns, %d slew, %d capacitance, %d fanout violations" \
+    $label $setup [sta::total_negative_slack_cmd max] $hold $slew $cap $fanout]
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+  return [expr {$slew + $cap + $fanout + ($setup < 0) + ($hold < 0)}]
 }
-
-eco_parasitics signoff
-eco_report "before the ECO"
-
-set block [ord::get_db_block]
 
 # what each instance and net was, to find what the repair changed
 proc eco_snapshot { block } {
@@ -59,77 +88,86 @@ proc eco_snapshot { block } {
   return $state
 }
 
-remove_fillers
-set before [eco_snapshot $block]
+proc eco_round { block round } {
+  remove_fillers
+  set before [eco_snapshot $block]
 
-# only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-
-global_route -start_incremental
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
-detailed_placement
-foreach inst $locked {
-  if { [$inst getPlacementStatus] eq "LOCKED" } {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# nets whose pins changed or moved lose their wires
-set after [eco_snapshot $block]
-set changed {}
-dict for {name was} [dict get $after inst] {
-  if { ![dict exists $before inst $name] || [dict get $before inst $name] ne $was } {
-    dict set changed $name 1
-  }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  set name [$net getName]
-  set touched [expr {![dict exists $before net $name] || [dict get $before net $name] ne [dict get $after net $name]}]
-  if { !$touched } {
-    foreach iterm [$net getITerms] {
-      if { [dict exists $changed [[$iterm getInst] getName]] } {
-        set touched 1
-        break
-      }
+  # only new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  if { $touched && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+
+  global_route -start_incremental
+  repair_design_helper
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+  detailed_placement
+  foreach inst $locked {
+    if { [$inst getPlacementStatus] eq "LOCKED" } {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
-utl::info FLW 593 "[dict size $changed] instances new, resized or moved; $rerouted nets to route again"
-global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1]
-if { [info exists ::env(OR_SEED)] } {
-  lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_args
-for { set round 0 } { $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] } { incr round } {
-  repair_antennas
+  # nets whose pins changed or moved lose their wires
+  set after [eco_snapshot $block]
+  set changed {}
+  dict for {name was} [dict get $after inst] {
+    if { ![dict exists $before inst $name] || [dict get $before inst $name] ne $was } {
+      dict set changed $name 1
+    }
+  }
+  set rerouted 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $before net $name] || [dict get $before net $name] ne [dict get $after net $name]}]
+    if { !$touched } {
+      foreach iterm [$net getITerms] {
+        if { [dict exists $changed [[$iterm getInst] getName]] } {
+          set touched 1
+          break
+        }
+      }
+    }
+    if { $touched && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  utl::info FLW 593 "round $round: [dict size $changed] instances new, resized or moved; $rerouted nets to route again"
+  global_route -end_incremental
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco$round.rpt -verbose 1]
+  if { [info exists ::env(OR_SEED)] } {
+    lappend route_args -or_seed $::env(OR_SEED)
+  }
   detailed_route {*}$route_args
+  for { set pass 0 } { $pass < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] } { incr pass } {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# the changed wires are new, so the result is extracted afresh
-eco_parasitics extracted
-eco_report "after the ECO"
+set block [ord::get_db_block]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+eco_parasitics signoff
+set misses [eco_report "before the ECO"]
+for { set round 1 } { $round <= $rounds && $misses > 0 } { incr round } {
+  eco_round $block $round
+  # the changed wires are new, so the result is extracted afresh
+  eco_parasitics extracted
+  set misses [eco_report "after ECO round $round"]
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -29,9 +29,10 @@ $(APPROVED_DIR)/removed_cells.txt: $(PROJECT_ROOT)/flow/scripts/approved_cells.p
 # content of the flow's inputs. A change before the clock tree starts the flow
 # afresh; a change to the back end (flow/backend.mk and its hooks) removes the
 # results from the clock tree on and keeps the placement. This file only drives
-# the stages and is left out.
+# the stages and is left out, and the ECO stage (flow/eco.tcl) has a key of its
+# own.
 BACK_FILES = flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl flow/grt_pre.tcl
-FRONT_INPUTS = $(filter-out $(BACK_FILES) flow/flow.mk,$(shell cd $(PROJECT_ROOT) && git ls-files rtl constraints flow design.json 2>/dev/null))
+FRONT_INPUTS = $(filter-out $(BACK_FILES) flow/flow.mk flow/eco.tcl,$(shell cd $(PROJECT_ROOT) && git ls-files rtl constraints flow design.json 2>/dev/null))
 FRONT_HASH = $(shell cd $(PROJECT_ROOT) && cat $(FRONT_INPUTS) | sha256sum | cut -c1-16)
 BACK_HASH = $(shell cd $(PROJECT_ROOT) && cat $(BACK_FILES) | sha256sum | cut -c1-16)
 BACK_STAGES = 4_* 5_* 6_* route.guide maze.log
@@ -124,28 +125,39 @@ early: place
 
 # ECO on the routed database
 # A copy of the base run's routed and filled database goes into the flow
-# variant "eco", where flow/eco.tcl repairs it (with sign-off's parasitics when
-# a sign-off run has written them) and the stock final report and GDS steps
-# follow. ECO_INPUT_SPEF names that run's parasitics folder.
+# variant "eco", where flow/eco.tcl repairs it in rounds, each judged on a
+# fresh extraction at sign-off's corners (the first on a sign-off run's
+# parasitics when ECO_INPUT_SPEF names that run's parasitics folder), and the
+# stock final report and GDS steps follow. The step is keyed on the base
+# database, flow/eco.tcl and ECO_INPUT_SPEF, and is skipped while they match.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pechora_ofdm/eco
 ECO_INPUT_SPEF ?=
+ECO_HASH = $(shell cd $(PROJECT_ROOT) && { sha256sum $(FLOW_RESULTS)/6_1_fill.odb | cut -c1-64; cat flow/eco.tcl; echo "$(ECO_INPUT_SPEF)"; } | sha256sum | cut -c1-16)
 
 eco: finish
-	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/pechora_ofdm/eco $(FLOW_WORK)/reports/ihp-sg13g2/pechora_ofdm/eco
-	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
-	cd $(PROJECT_ROOT) && $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco ECO_SPEF_DIR=$(ECO_INPUT_SPEF)
-	cd $(PROJECT_ROOT) && $(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	@if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco_inputs.sha 2>/dev/null)" = "$(ECO_HASH)" ]; then \
+		echo "ECO results are up to date"; \
+	else \
+		rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/pechora_ofdm/eco $(FLOW_WORK)/reports/ihp-sg13g2/pechora_ofdm/eco \
+			$(FLOW_WORK)/objects/ihp-sg13g2/pechora_ofdm/eco && \
+		mkdir -p $(ECO_RESULTS) && \
+		cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/ && \
+		cd $(PROJECT_ROOT) && $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
+			RUN_LOG_NAME_STEM=6_0_eco ECO_SPEF_DIR=$(ECO_INPUT_SPEF) && \
+		$(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
+		echo $(ECO_HASH) > $(ECO_RESULTS)/eco_inputs.sha; \
+	fi
 
 # full sign-off
-# The flow to GDS, the sign-off command in both modes at every corner, then the
+# The flow to GDS and its ECO, the sign-off command in both modes at every corner, then the
 # project's own checks on the files that sign-off exported. The target fails if
 # either fails; the own checks run even when sign-off reports a failure.
+# SIGNOFF_ARGS passes options to the command, such as --record or -j.
 SIGNOFF_RUN = $(PROJECT_ROOT)/build/signoff/pechora_ofdm
+SIGNOFF_ARGS ?= -j 8
 
-signoff: finish
+signoff: eco
 	cd $(PROJECT_ROOT) && status=0; \
-	signoff run signoff/pechora_ofdm.toml --out $(SIGNOFF_RUN) || status=1; \
+	signoff run signoff/pechora_ofdm.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_RUN) || status=1; \
 	$(MAKE) -k own-checks SIGNOFF_OUT=$(SIGNOFF_RUN) || status=1; \
 	exit $$status
