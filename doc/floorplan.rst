@@ -119,12 +119,17 @@ length, so that no chain mixes clocks and no lock-up latch is needed.
 
 No chain ends on the first stage of a synchronizer (``sync_cell`` or
 ``reset_sync``): such a flip-flop would be moved one place up its chain. The
-scan outputs leave the tie cells that held them low in the RTL and take the
-last flip-flop of their chain. The flow reads the functional constraints
-with ``scan_en`` free (``constraints/pechora_ofdm.flow.sdc``), so that the
-paths from each Q to the next scan data input get hold repair at the fast
-corner; the functional and shift modes of sign-off hold ``scan_en`` by case
-analysis. ``scripts/scan_shift.py`` shifts a pattern through every chain of
+scan outputs leave the tie cells that held them low in the RTL and are
+driven by an sg13g2_and2_1 of the chain's last flip-flop and ``scan_en``, so
+that they stay low in functional use as in the RTL (Pechora-OFDM interface,
+ports). The flow reads the functional constraints with ``scan_en`` free
+(``constraints/pechora_ofdm.flow.sdc``), so that the paths from each Q to the
+next scan data input get hold repair at the fast corner; the functional and
+shift modes of sign-off hold ``scan_en`` by case analysis. The path from
+``scan_en`` through those gates to the scan outputs therefore exists only in
+the flow, and the flow constraints declare it false: held constant in both
+sign-off modes, ``scan_en`` never launches a transition that a scan output
+port captures. ``scripts/scan_shift.py`` shifts a pattern through every chain of
 the final netlist.
 
 Clocking
@@ -178,8 +183,15 @@ repaired after global routing (5 rounds at most) and after detailed routing
 kit's decap cells break rule M1.b. No metal density fill is added.
 
 Fixes on the routed database are a scripted stage, ``make eco``
-(``flow/eco.tcl``): in a flow variant of its own, with sign-off's
-parasitics when a sign-off run has written them, it repairs slew,
-capacitance, fanout, setup and hold with the unchanged cells locked, routes
-again the nets whose pins changed or moved, repairs antennas, fills, and
-hands the result to the stock final report and GDS steps.
+(``flow/eco.tcl``), which ``make signoff`` runs before the sign-off command.
+In a flow variant of its own it extracts the routed database as sign-off
+does: the kit's extraction rules, with the capacitance scaled by 1.12 for
+the slow corner (maximum RC) and 0.88 for the fast one (minimum RC). With
+``ECO_INPUT_SPEF`` naming a sign-off run's parasitics folder, the first
+round reads those files instead. A round repairs slew, capacitance, fanout,
+setup and hold with the unchanged cells locked, routes again the nets whose
+pins changed or moved, repairs antennas and fills; rounds repeat on a fresh
+extraction while misses remain, two at most. The stock final report and GDS
+steps then take the result, and sign-off reads the variant's database and
+GDS. The stage is keyed on the base database, ``flow/eco.tcl`` and
+``ECO_INPUT_SPEF``.

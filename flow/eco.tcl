@@ -58,18 +58,19 @@ proc eco_parasitics { source } {
   }
 }
 
-# reports the state and returns the number of misses: slew, capacitance and
-# fanout violations and endpoints with negative setup or hold slack
+# reports the state and returns the number of misses: slew and capacitance
+# violations and endpoints with negative setup or hold slack. Fanout is left to
+# sign-off: sta::max_fanout_violation_count stops this OpenROAD with a
+# segmentation fault (signal 11 in sta::CheckFanouts::check).
 proc eco_report { label } {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
-  set fanout [sta::max_fanout_violation_count]
-  utl::info FLW 592 [format "%s: setup %.3f ns (TNS %.3f), hold %.3f ns, %d slew, %d capacitance, %d fanout violations" \
-    $label $setup [sta::total_negative_slack_cmd max] $hold $slew $cap $fanout]
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  return [expr {$slew + $cap + $fanout + ($setup < 0) + ($hold < 0)}]
+  utl::info FLW 592 [format "%s: setup %.3f ns (TNS %.3f), hold %.3f ns, %d slew and %d capacitance violations" \
+    $label $setup [sta::total_negative_slack_cmd max] $hold $slew $cap]
+  report_check_types -max_slew -max_capacitance -violators
+  return [expr {$slew + $cap + ($setup < 0) + ($hold < 0)}]
 }
 
 # what each instance and net was, to find what the repair changed
