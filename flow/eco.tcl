@@ -136,6 +136,21 @@ proc eco_round { block round } {
         }
       }
     }
+    # The router cannot read back the wires that reach SRAM pins and ports
+    # once their access points are computed again (DRT-1010, unsupported
+    # non-orthogonal wire, seen on such nets in the first trial of this
+    # stage), so those nets are routed again as well.
+    if { !$touched && [llength [$net getBTerms]] > 0 } {
+      set touched 1
+    }
+    if { !$touched } {
+      foreach iterm [$net getITerms] {
+        if { [[[$iterm getInst] getMaster] isBlock] } {
+          set touched 1
+          break
+        }
+      }
+    }
     if { $touched && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
       incr rerouted
