@@ -8,6 +8,18 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# wire capacitance for the repair after global routing
+# The platform's per-layer estimate gives Metal5 0.086 fF/um. On routed run L2,
+# the capacitance that sign-off extracts at its slow corner (the kit's rules
+# times 1.12), fitted per layer over 6,609 nets of 50 um or more
+# (scripts/rc_calibration.py), was 0.200 fF/um on Metal5 and 0.188 on Metal3;
+# Metal2 and Metal4 were at or under the estimate, which stays. The long nets
+# to the SRAMs run on Metal5, so with the stock estimate the repair left them
+# with twice the load it saw (147 slew and 86 capacitance violations at the
+# slow corner on run F2). Resistance stays the platform's.
+set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.88E-04
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 2.00E-04
+
 # antenna diodes at the SRAMs
 # The SRAM's abstract has no antenna values, so repair_antennas cannot see the
 # gates behind its input pins, nor the length of wire that its outputs give the

@@ -3,10 +3,15 @@ design = "design.json"
 # 32,000 cells and eight SRAMs: every tool gets three times its usual time
 patience = 3
 
+# the layout's folder: the flow's base run by default; -D layout=... names
+# another (the ECO variant, or a copy kept for a record)
+[vars]
+layout = "build/flow/results/ihp-sg13g2/pechora_ofdm/base"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/pechora_ofdm/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/pechora_ofdm/eco/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/pechora_ofdm/eco/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
