@@ -11,6 +11,18 @@ from pathlib import Path
 
 import odb
 
+# the orientations of a placed master, as maps of a point about its origin
+ORIENTATIONS = {
+    "R0": lambda x, y: (x, y),
+    "R90": lambda x, y: (-y, x),
+    "R180": lambda x, y: (-x, -y),
+    "R270": lambda x, y: (y, -x),
+    "MY": lambda x, y: (-x, y),
+    "MX": lambda x, y: (x, -y),
+    "MXR90": lambda x, y: (y, x),
+    "MYR90": lambda x, y: (-y, -x),
+}
+
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref"
 TECH_LEF = KIT / "sg13g2_stdcell/lef/sg13g2_tech.lef"
 CELL_LEFS = [KIT / "sg13g2_stdcell/lef/sg13g2_stdcell.lef",
@@ -112,19 +124,26 @@ class Grid:
                 for box in pin.getBoxes():
                     add_shape(box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
-        # Supply pins of macros are part of the grid the solver sees.
+        # Supply pins of macros and of cells are part of the grid the solver
+        # sees: its segments also run inside the cells' rail pins.
         for iterm in net.getITerms():
             inst = iterm.getInst()
-            if not inst.getMaster().isBlock():
-                continue
-            transform = inst.getTransform()
+            # dbBox.getBox() and dbTransform.apply() find no matching overload
+            # in this OpenROAD's Python binding, so the master's pin shapes are
+            # placed here: orientation about the origin, then the offset
+            origin_x, origin_y = inst.getOrigin()
+            orient = inst.getOrient()
+            if orient not in ORIENTATIONS:
+                fail(f"macro {inst.getName()} has an orientation ({orient}) the check does not place")
             for pin in iterm.getMTerm().getMPins():
                 for box in pin.getGeometry():
                     if box.getTechLayer() is None:
                         continue
-                    rect = box.getBox()
-                    transform.apply(rect)
-                    add_shape(box.getTechLayer().getName(), rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+                    corners = [ORIENTATIONS[orient](x, y) for x, y in
+                               ((box.xMin(), box.yMin()), (box.xMax(), box.yMax()))]
+                    xs = [x + origin_x for x, _ in corners]
+                    ys = [y + origin_y for _, y in corners]
+                    add_shape(box.getTechLayer().getName(), min(xs), min(ys), max(xs), max(ys))
 
         if not self.shapes:
             fail(f"net {net_name} has no special wires")
@@ -153,7 +172,20 @@ class Grid:
                     widths.append(box[2] - box[0])
                 else:
                     widths.append(min(box[2] - box[0], box[3] - box[1]))
-        return max(widths) if widths else None
+        if widths:
+            return max(widths)
+        # The solver joins a cell's pin to the rail by a short segment that no
+        # one shape holds: where each end lies in a shape of the net, the
+        # narrower of the two shapes' widths counts.
+        ends = []
+        for point in (start, end):
+            key = (layer, math.floor(point[0] / BIN), math.floor(point[1] / BIN))
+            holding = [min(box[2] - box[0], box[3] - box[1])
+                       for box in self.shapes.get(key, []) if self.inside(point, box)]
+            if not holding:
+                return None
+            ends.append(max(holding))
+        return min(ends)
 
     def via(self, layers, points):
         """The via between two layers that holds one of the points, nearest first."""
@@ -185,6 +217,13 @@ def main():
     over = []
     worst = {}
     counted = 0
+    inside_macros = 0
+    units = block.getDbUnitsPerMicron()
+    macro_boxes = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            box = inst.getBBox()
+            macro_boxes.append((box.xMin() / units, box.yMin() / units, box.xMax() / units, box.yMax() / units))
 
     for path in map(Path, arguments.currents):
         net_name = path.name.removesuffix(".current.csv")
@@ -206,11 +245,20 @@ def main():
                     fail(f"unreadable line {where}: {','.join(row)}")
                 rows += 1
 
+                # The solver models an SRAM's own supply network inside its
+                # outline; that network is the macro's, with no shapes in the
+                # database, so segments inside an SRAM that no shape of the
+                # net holds are counted apart and left out.
+                inside_macro = any(Grid.inside(start, box) and Grid.inside(end, box) for box in macro_boxes)
+
                 # wire segment
                 if layer0 == layer1:
                     if layer0 not in limits:
                         fail(f"{layer0} at {where} has no current limit")
                     width = grid.width(layer0, start, end)
+                    if width is None and inside_macro:
+                        inside_macros += 1
+                        continue
                     if width is None:
                         fail(f"no {net_name} shape on {layer0} holds the segment at {where}")
                     density = milliamperes / width
@@ -224,6 +272,9 @@ def main():
 
                 # via
                 entry = grid.via((layer0, layer1), [start, end]) or grid.via((layer1, layer0), [end, start])
+                if entry is None and inside_macro:
+                    inside_macros += 1
+                    continue
                 if entry is None:
                     fail(f"no {net_name} via between {layer0} and {layer1} at {where}")
                 if entry["cut_layer"] not in limits or entry["cuts"] == 0:
@@ -251,6 +302,10 @@ def main():
 
     # report
     print(f"{counted} segments and vias in {len(arguments.currents)} files")
+    print(f"left out: {inside_macros} segments and vias inside the outlines of {len(macro_boxes)} SRAMs "
+          f"that no shape of the net holds (the macros' own supply network)")
+    if counted == inside_macros:
+        fail("every segment lies inside an SRAM: no grid segment was checked")
     print(f"{'layer':<10} {'limit':>8} {'worst':>7}  where")
     for layer in sorted(worst, key=lambda name: list(limits).index(name)):
         ratio, text = worst[layer]
