@@ -13,7 +13,11 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
 # SRAM clock lead at the slow corner (target, least, most) and the fast corner (least), in ns
-export SRAM_LEAD_SLOW = 0.8 0.6 1.0
+# The requirement is 0.6 to 1.0 ns at the slow corner (R9). From the tree to
+# sign-off's parasitics on run F2 the leads moved by -0.12 ns (interleaver
+# SRAMs, 0.666 to 0.544) to +0.03 ns (PAPR banks), so the tree stage keeps
+# them within 0.75 to 0.95 ns.
+export SRAM_LEAD_SLOW = 0.8 0.75 0.95
 export SRAM_LEAD_FAST = 0.25
 
 # repair
