@@ -124,6 +124,10 @@ early: place
 		--early $(FLOW_RESULTS)/3_place.odb --out build/early/run1
 
 # ECO on the routed database
+# Not yet part of make signoff: on this OpenROAD the detailed router of the
+# ECO round first stopped on wires it read back (DRT-1010), and with those nets
+# routed again it routed every net anew over the old wires (315,975 violations
+# in its first pass), so the stage is open (README, open items).
 # A copy of the base run's routed and filled database goes into the flow
 # variant "eco", where flow/eco.tcl repairs it in rounds, each judged on a
 # fresh extraction at sign-off's corners (the first on a sign-off run's
@@ -149,14 +153,14 @@ eco: finish
 	fi
 
 # full sign-off
-# The flow to GDS and its ECO, the sign-off command in both modes at every corner, then the
+# The flow to GDS, the sign-off command in both modes at every corner, then the
 # project's own checks on the files that sign-off exported. The target fails if
 # either fails; the own checks run even when sign-off reports a failure.
 # SIGNOFF_ARGS passes options to the command, such as --record or -j.
 SIGNOFF_RUN = $(PROJECT_ROOT)/build/signoff/pechora_ofdm
 SIGNOFF_ARGS ?= -j 8
 
-signoff: eco
+signoff: finish
 	cd $(PROJECT_ROOT) && status=0; \
 	signoff run signoff/pechora_ofdm.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_RUN) || status=1; \
 	$(MAKE) -k own-checks SIGNOFF_OUT=$(SIGNOFF_RUN) || status=1; \
