@@ -3,25 +3,26 @@ Pechora-OFDM floorplan and clocking
 
 This document derives the outline, the SRAM rows, the channel heights, the
 pins and the power grid of ``pechora_ofdm`` from the synthesized design. The
-scripts in ``flow/`` compute every figure below at build time, so the
-numbers here are those of placement run P4 (see the run records) and move
-with the netlist until the outline is frozen.
+scripts in ``flow/`` compute every figure below at build time. The outline
+is that of run F2, on the netlist of the RTL freeze (runs/rtl_freeze.rst);
+the SRAM and channel figures below it are those of placement run P4, on an
+RTL that differed only in its clock-gate reset.
 
 Outline
 -------
 
 The core is sized from the scanned netlist at 56% utilization and an aspect
 ratio of 1.4:1. After scan replacement the standard cells take
-642,960 um2 and the eight SRAMs 1,200,819 um2 (784.48 x 191.34 um each), so
-the core is (642,960 + 1,200,819) / 0.56 = 3.29 mm2:
+641,412 um2 and the eight SRAMs 1,200,819 um2 (784.48 x 191.34 um each), so
+the core is (641,412 + 1,200,819) / 0.56 = 3.29 mm2:
 
-.. table:: Outline (run P4)
+.. table:: Outline (run F2)
 
    ======= ============== ============== ==========
    area    width (um)     height (um)    mm2
    ======= ============== ============== ==========
-   core    2,146.56       1,530.90       3.29
-   die     2,167.10       1,553.72       3.37
+   core    2,145.60       1,530.90       3.285
+   die     2,166.20       1,553.08       3.364
    ======= ============== ============== ==========
 
 The die adds a margin of about 10 um on every side. ORFS sizes the core once
@@ -153,8 +154,10 @@ root. The SRAMs are clocked ahead of their registers (design review R9):
    from a new sg13g2_buf_16 on the net of that SRAM's old clock tree whose
    arrival is nearest 0.8 ns ahead of the mean core_clk register arrival at
    the slow corner, with a small weight on distance. A tap whose lead falls
-   outside 0.6 to 1.0 ns at the slow corner, or under 0.25 ns at the fast
-   corner, moves to the next net. The engine banks stay behind the engine's
+   outside 0.75 to 0.95 ns at the slow corner, or under 0.25 ns at the fast
+   corner, moves to the next net. The requirement is 0.6 to 1.0 ns; the
+   narrower window leaves room for the drift from the tree's estimate to
+   sign-off's parasitics, which was -0.12 to +0.03 ns on run F2. The engine banks stay behind the engine's
    clock gate.
 3. Setup and hold are then repaired at both corners, with 0.05 ns of margin,
    and the hook writes the leads to ``4_sram_clock_lead.rpt``.
@@ -171,6 +174,13 @@ Signals route on Metal2 to Metal5 (Metal1 carries the cells' pins and
 rails). The placer reads a flat capacity reduction of 0.3; global routing
 (``flow/grt_pre.tcl``) leaves 65% of Metal2 and 50% of Metal3 free, where
 the pins are reached, and 15% of Metal4 and Metal5.
+
+The repair after global routing estimates wire capacitance per layer. On
+Metal5, where the long nets to the SRAM rows run, the platform's figure is
+0.086 fF/um, while sign-off's slow-corner extraction gave 0.200 fF/um on the
+routed run L2 (``scripts/rc_calibration.py``, runs/full_pass.rst);
+``flow/grt_pre.tcl`` sets 0.200 on Metal5 and 0.188 on Metal3 for that
+repair.
 
 The SRAM's abstract has no antenna values, so ``repair_antennas`` cannot
 see the gates behind its inputs, nor the wire that its outputs bring to the

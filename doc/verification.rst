@@ -183,6 +183,29 @@ catch them and we leave them standing.
                                       every valid sample loads again.
    ================================== ==========================================================
 
+Coverage
+--------
+
+Sign-off's coverage check runs the top-level bench on the RTL with line and
+branch coverage; CI runs it since the RTL freeze. On run F2 it passed against
+the target of 90% of lines and branches, with no exclusion; the tool leaves
+out 14 points in constant functions or in code that constants switch off,
+and says so in its note.
+
+Checks on the layout
+--------------------
+
+Beside sign-off, ``make signoff`` runs the project's own checks on the files
+that the sign-off run exported (``scripts/checks.mk``): the approved cell
+list on the routed database, a four-state Icarus run of the RTL and of the
+final netlist (no control output unknown after reset), the grid's DC current
+density from sign-off's current files, the SRAM clock lead with the clock
+trees' insertion delay and skew at the slow and fast corners, a shift
+through every scan chain of the final netlist, and the floorplan (starting
+utilization, outline, pin sides, SRAM places and orientation). Each is seen
+to fail on a bad input in ``tests/cases`` (``make own-checks-bad``, in CI),
+and each fails when its input is missing.
+
 Running the bench
 -----------------
 

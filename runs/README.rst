@@ -5,7 +5,11 @@ Each row is one run of the flow or of the sign-off command that decided
 something; the records beside this file give the tool's own lines. Slack is
 at the slow corner (1.08 V, 125 C) with 5% OCV, 0.25 ns setup uncertainty and
 ideal clocks unless the stage says otherwise. Placement runs stop after
-detailed placement (3_5) or, where marked, global placement (3_3).
+detailed placement (3_5) or, where marked, global placement (3_3). From F1
+on, WNS and hold are sign-off's (slow corner with maximum RC for setup, fast
+corner with minimum RC for hold), on parasitics extracted from the routed
+layout; ovfl is global-route overflow and DRC the detailed router's count.
+rtl_freeze.rst declares the RTL freeze and the outline of the frozen netlist.
 
 .. table:: Runs
 
@@ -20,4 +24,9 @@ detailed placement (3_5) or, where marked, global placement (3_3).
    P4    64ed4a2 3_5              +0.22      0.00        n/a      n/a   n/a   core 2,147 x 1,531 um, 57%      placement_p4.rst
    E1    64ed4a2 early sign-off   n/a        n/a         n/a      n/a   n/a   PARTIAL, no failure             placement_p4.rst
    P5    00ca57e 3_5 in CI        +0.06      0.00        n/a      n/a   n/a   core 2,146 x 1,531 um, 57%      placement_p5.rst
+   F1    52596b2 GDS, sign-off    -0.158     n/a         +0.030   0     0     105 slew, 81 capacitance misses full_pass.rst
+   L2    74d797d routed only      n/a        n/a         n/a      0     0     wire capacitance fit            full_pass.rst
+   F2    b85e8d3 GDS, sign-off    -0.476     n/a         +0.044   0     0     147 slew, 80 capacitance misses full_pass.rst
+   F3    6f51ea3 GDS, timing only -0.172     n/a         n/a      0     0     51 slew, 12 capacitance misses  full_pass.rst
+   F4    7b00043 GDS, sign-off    +0.054     0.00        +0.048   0     0     20 slew, 13 capacitance misses  full_pass.rst
    ===== ======= ================ ========== =========== ======== ===== ===== =============================== =====================
