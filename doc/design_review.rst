@@ -181,3 +181,18 @@ Pechora-OFDM verification).
      - low
      - ``ITERATIONS`` writes take one wait state, stated in the interface.
      - ``+test=ahb`` and the AHB unit bench.
+   * - R19
+     - After the first full pass one write data register fed the same data
+       bit of both interleaver halves, four A_DIN pins on each SRAM spread
+       over 600 um of its edge, and the four lane registers of the bit mask
+       fed 16 A_BM pins on each. The output buffers shared one write data
+       register between SRAMs at opposite ends of the block. Sign-off's
+       slew report at the slow corner of run F4 read
+       ``u_interleaver.u_ram1.u_macro/A_DIN[53]`` at 1.753 ns against a
+       limit of 0.595 ns.
+     - high
+     - Each SRAM gets its own write data register for every lane, and each
+       lane's mask four copies of four bits, all marked keep. The flow
+       places every SRAM's port cells at its pin edge.
+     - Sign-off's electrical class at every corner and mode, and
+       ``+test=workload`` on the RTL.

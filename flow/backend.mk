@@ -23,6 +23,11 @@ export SRAM_LEAD_FAST = 0.25
 # repair
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
+# Repair aims 15% under the slew and capacitance limits, so that the step from
+# the global route's estimate to sign-off's extraction stays within them (run
+# F4 missed by up to 4% on wires that the estimate had met).
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_pre.tcl

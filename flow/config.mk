@@ -47,11 +47,11 @@ export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_keep.tcl
 export POST_SYNTH_TCL = $(PROJECT_ROOT)/flow/setup_check.tcl
 
 # floorplan
-export CORE_UTILIZATION = 56
-export CORE_ASPECT_RATIO = 0.7143
-# 10 um rounded up to a common multiple of the 0.48 and 0.42 um track pitches,
-# so that the rows and the cells' pins stay on the tracks.
-export CORE_MARGIN = 10.08
+# The outline is frozen: the core that 56% utilization at 1.4:1 gave on the
+# scanned netlist of the RTL freeze, with a margin of 10.08 um, a common
+# multiple of the 0.48 and 0.42 um track pitches (run F2).
+export DIE_AREA = 0 0 2166.2 1553.075
+export CORE_AREA = 10.08 11.34 2155.68 1542.24
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -77,6 +77,9 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/placement_report.tcl
 # scan chains are stitched by location once the cells have a first place
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+# SRAM port cells are fixed at their pins for global placement, then released
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/port_cells.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/port_release.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 

@@ -26,16 +26,6 @@ utl::redirectFileBegin $::env(REPORTS_DIR)/2_scan_plan.rpt
 report_dft_plan -verbose
 utl::redirectFileEnd
 
-# outline from the scanned netlist
-# ORFS sized the core before scan replacement. We size it again, with the same
-# utilization, aspect ratio and margin, now that the scan flip-flops are in.
-initialize_floorplan -utilization $::env(CORE_UTILIZATION) \
-  -aspect_ratio $::env(CORE_ASPECT_RATIO) \
-  -core_space $::env(CORE_MARGIN) \
-  -site $::env(PLACE_SITE)
-source $::env(MAKE_TRACKS)
-source $::env(FASTROUTE_TCL)
-
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set cell_area 0
@@ -50,6 +40,7 @@ foreach inst [$block getInsts] {
   }
 }
 set core [$block getCoreArea]
-utl::info FLW 514 [format "cells %.0f um2 and SRAMs %.0f um2 give a core of %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $sram_area [expr {[$core dx] / $units}] [expr {[$core dy] / $units}] \
+utl::info FLW 514 [format "cells %.0f um2 and SRAMs %.0f um2 fill %.1f%% of the %.2f x %.2f um core, die %.2f x %.2f um" \
+  $cell_area $sram_area [expr {100 * ($cell_area + $sram_area) / ([$core dx] * [$core dy] / ($units * $units))}] \
+  [expr {[$core dx] / $units}] [expr {[$core dy] / $units}] \
   [expr {[[$block getDieArea] dx] / $units}] [expr {[[$block getDieArea] dy] / $units}]]

@@ -2,7 +2,7 @@
 # The RTL copies some high-fanout registers under their own names and marks
 # them keep. read_slang leaves the attribute on the wire only, so we move it to
 # the flip-flop that drives the wire, or opt_merge folds the copies together.
-setattr -set keep 1 a:keep {%ci1:+$dff[Q]} c:* %i
+setattr -set keep 1 a:keep {%ci1:+[Q]} c:* %i
 
 # clock gates
 # Mark the kit's clock gates keep, so that no optimization merges or removes a

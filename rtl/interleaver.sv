@@ -211,11 +211,14 @@ module interleaver
   end
 
   // SRAM write registers
+  // Every SRAM half has its own copy of the beat in each lane and four copies
+  // of each lane's mask, one for every four bits, so that a register drives
+  // only pins that sit side by side on one SRAM edge. The copies are marked
+  // keep, or synthesis would merge them back into one register.
   logic        ram_write;
   logic [8:0]  ram_address;
-  logic [15:0] ram_data;
-  logic [3:0]  ram_lane;
-  logic [63:0] ram_mask;
+  logic [63:0] ram_data [2];
+  logic [63:0] ram_mask [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -228,20 +231,37 @@ module interleaver
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_address <= 9'd0;
-      ram_lane <= 4'd0;
     end else if (write_beat) begin
       ram_address <= {beat_layer, layer_count[9:2]};
-      ram_lane <= 4'b0001 << layer_count[1:0];
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (write_beat) begin
-      ram_data <= beat_data;
+  for (genvar half = 0; half < 2; half++) begin : g_write_half
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      (* keep *) logic [15:0] data_copy;
+      (* keep *) logic [3:0]  mask_copy;
+
+      always_ff @(posedge gated_clk) begin
+        if (write_beat) begin
+          data_copy <= beat_data;
+        end
+      end
+
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          mask_copy <= 4'd0;
+        end else if (write_beat) begin
+          mask_copy <= {4{layer_count[1:0] == 2'(lane)}};
+        end
+      end
+
+      assign ram_data[half][16*lane +: 16] = data_copy;
+
+      for (genvar group = 0; group < 4; group++) begin : g_mask_group
+        assign ram_mask[half][16*lane + 4*group +: 4] = {4{mask_copy[group]}};
+      end
     end
   end
-
-  assign ram_mask = {{16{ram_lane[3]}}, {16{ram_lane[2]}}, {16{ram_lane[1]}}, {16{ram_lane[0]}}};
 
   // SRAM halves
   logic [63:0] ram0_dout;
@@ -252,8 +272,8 @@ module interleaver
     .enable     (write_half ? frame_read : ram_write),
     .write      (!write_half && ram_write),
     .address    (write_half ? frame_address : ram_address),
-    .write_data ({4{ram_data}}),
-    .bit_mask   (ram_mask),
+    .write_data (ram_data[0]),
+    .bit_mask   (ram_mask[0]),
     .read_data  (ram0_dout)
   );
 
@@ -262,8 +282,8 @@ module interleaver
     .enable     (write_half ? ram_write : frame_read),
     .write      (write_half && ram_write),
     .address    (write_half ? ram_address : frame_address),
-    .write_data ({4{ram_data}}),
-    .bit_mask   (ram_mask),
+    .write_data (ram_data[1]),
+    .bit_mask   (ram_mask[1]),
     .read_data  (ram1_dout)
   );
 

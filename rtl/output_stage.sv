@@ -201,7 +201,7 @@ module output_stage
   logic [1:0]  ram_enable;
   logic [1:0]  ram_write;
   logic [8:0]  ram_address [2];
-  logic [63:0] ram_write_data;
+  logic [63:0] ram_write_data [2];
   logic [63:0] ram_read_data [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -221,7 +221,19 @@ module output_stage
     for (int buffer = 0; buffer < 2; buffer++) begin
       ram_address[buffer] <= (ob_write && ob_buffer == buffer[0]) ? ob_address : read_word;
     end
-    ram_write_data <= ob_data;
+  end
+
+  // Each buffer has its own write data register, because the two SRAMs sit
+  // at opposite ends of the block. The copies are marked keep so that
+  // synthesis does not merge them.
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_write_data
+    (* keep *) logic [63:0] data_copy;
+
+    always_ff @(posedge clk) begin
+      data_copy <= ob_data;
+    end
+
+    assign ram_write_data[buffer] = data_copy;
   end
 
   sram_512x64 u_ram0 (
@@ -229,7 +241,7 @@ module output_stage
     .enable     (ram_enable[0]),
     .write      (ram_write[0]),
     .address    (ram_address[0]),
-    .write_data (ram_write_data),
+    .write_data (ram_write_data[0]),
     .bit_mask   ({64{1'b1}}),
     .read_data  (ram_read_data[0])
   );
@@ -239,7 +251,7 @@ module output_stage
     .enable     (ram_enable[1]),
     .write      (ram_write[1]),
     .address    (ram_address[1]),
-    .write_data (ram_write_data),
+    .write_data (ram_write_data[1]),
     .bit_mask   ({64{1'b1}}),
     .read_data  (ram_read_data[1])
   );

@@ -38,9 +38,8 @@ proc setting { name } {
   return [dict get $settings $name]
 }
 
-expect {[setting CORE_UTILIZATION] == 56} "CORE_UTILIZATION is [setting CORE_UTILIZATION], not 56"
-expect {[near [setting CORE_ASPECT_RATIO] [expr {1 / 1.4}] 0.001]} "CORE_ASPECT_RATIO [setting CORE_ASPECT_RATIO] is not 1:1.4"
-expect {[near [setting CORE_MARGIN] 10 0.1]} "CORE_MARGIN [setting CORE_MARGIN] is not 10 um"
+expect {[llength [setting DIE_AREA]] == 4} "DIE_AREA is not set"
+expect {[llength [setting CORE_AREA]] == 4} "CORE_AREA is not set"
 expect {[setting MIN_ROUTING_LAYER] eq "Metal2"} "signals start on [setting MIN_ROUTING_LAYER]"
 expect {[setting MAX_ROUTING_LAYER] eq "Metal5"} "signals go up to [setting MAX_ROUTING_LAYER], not Metal5"
 expect {[setting GPL_TIMING_DRIVEN] == 0} "timing-driven placement is on with scan"
@@ -67,6 +66,12 @@ set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $units
 set core_height [expr {$core_top - $core_bottom}]
 
 # outline
+# The die and core are those of the frozen outline.
+foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+  set corners [lmap value [setting $name] {expr {round($value * $units)}}]
+  expect {$corners eq [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} \
+    "$name is [setting $name], the database has [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}] [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]"
+}
 # The core snaps to the row and track grid, so a margin may exceed 10 um by up
 # to one row.
 expect {[near [expr {$core_width / $core_height}] 1.4 0.014]} [format "core is %.1f x %.1f um, not 1.4:1" $core_width $core_height]
@@ -97,7 +102,9 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-expect {[near $utilization [setting CORE_UTILIZATION] 0.5]} [format "starting utilization is %.1f%%, not %s%%" $utilization [setting CORE_UTILIZATION]]
+# The outline was sized at 56%. The write register copies of design review
+# R19 add about 0.4%, and the figure may grow no further without a new outline.
+expect {$utilization >= 55.5 && $utilization <= 57.0} [format "starting utilization is %.1f%%, not within 55.5%% to 57%%" $utilization]
 
 # SRAM rows
 set plan {
