@@ -1,5 +1,5 @@
 # SRAM port cells at the pin edges
-# Every SRAM signal pin gets its port cell placed just outside the halo, in
+# Every SRAM signal pin gets its port cell placed just outside the keep-out, in
 # line with the pin: the register or gate that drives an input pin and the
 # register that captures an output pin. The cells are fixed for global
 # placement, which then pulls their fan-in towards the SRAM edge, and released
@@ -9,8 +9,6 @@
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set halo [expr {round($halo_y * $units)}]
 
 # Each cell keeps this share of its width free on either side, which leaves
 # room for the repair buffers and the tie cells that join it at the edge.
@@ -34,6 +32,18 @@ foreach inst [$block getInsts] {
   lappend srams $inst
   set box [$inst getBBox]
   set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # the halo's edges, from the SRAM's placement blockage
+  set keepout_bottom [$box yMin]
+  set keepout_top [$box yMax]
+  foreach blockage [$block getBlockages] {
+    set blocked [$blockage getBBox]
+    if { [$blocked xMin] <= [$box xMin] && [$blocked xMax] >= [$box xMax]
+         && [$blocked yMin] <= [$box yMin] && [$blocked yMax] >= [$box yMax] } {
+      set keepout_bottom [$blocked yMin]
+      set keepout_top [$blocked yMax]
+    }
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     set pin [[$iterm getMTerm] getName]
@@ -43,7 +53,7 @@ foreach inst [$block getInsts] {
     set pin_box [$iterm getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set side [expr {[$pin_box yMin] < $middle ? "south" : "north"}]
-    set edge [expr {$side eq "south" ? [$box yMin] : [$box yMax]}]
+    set edge [expr {$side eq "south" ? $keepout_bottom : $keepout_top}]
     set cells {}
     set others {}
     foreach other [$net getITerms] {
@@ -204,15 +214,15 @@ foreach placement [lsort -real -index 1 $placements] {
   foreach row $row_list {
     lassign $row index bottom top orient site
     if { $side eq "south" } {
-      if { $top > $edge - $halo } {
+      if { $top > $edge } {
         continue
       }
-      set depth [expr {$edge - $halo - $top}]
+      set depth [expr {$edge - $top}]
     } else {
-      if { $bottom < $edge + $halo } {
+      if { $bottom < $edge } {
         continue
       }
-      set depth [expr {$bottom - $edge - $halo}]
+      set depth [expr {$bottom - $edge}]
     }
     if { $best ne "" && $depth >= [lindex $best 0] } {
       continue
@@ -262,8 +272,8 @@ foreach placement $placements {
 }
 close $listing
 
-utl::info FLW 521 [format "%d SRAM port cells placed at their pins, %.1f um from the pin on average, %d without room" \
+utl::info FLW 525 [format "%d SRAM port cells placed at their pins, %.1f um from the pin on average, %d without room" \
   $placed [expr {$placed ? $total_offset / double($units) / $placed : 0}] $unplaced]
 if { $unplaced } {
-  utl::error FLW 522 "$unplaced SRAM port cells found no room beside their SRAM"
+  utl::error FLW 526 "$unplaced SRAM port cells found no room beside their SRAM"
 }

@@ -5,10 +5,10 @@ set released 0
 foreach name [split [string trim [read $listing]] "\n"] {
   set inst [$block findInst $name]
   if { $inst eq "NULL" } {
-    utl::error FLW 523 "SRAM port cell $name is gone"
+    utl::error FLW 527 "SRAM port cell $name is gone"
   }
   $inst setPlacementStatus PLACED
   incr released
 }
 close $listing
-utl::info FLW 524 "$released SRAM port cells released"
+utl::info FLW 528 "$released SRAM port cells released"
