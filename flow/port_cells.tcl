@@ -175,15 +175,14 @@ foreach row [$block getRows] {
     set free $cut
   }
   set index [llength $row_list]
-  set row_free($index) $free
+  set ::port_row_free($index) $free
   set row_origin($index) [$box xMin]
   lappend row_list [list $index [$box yMin] [$box yMax] [$row getOrient] [[$row getSite] getWidth]]
 }
 
 proc take { index left right } {
-  global row_free
   set result {}
-  foreach span $row_free($index) {
+  foreach span $::port_row_free($index) {
     lassign $span from to
     if { $right <= $from || $left >= $to } {
       lappend result $span
@@ -196,7 +195,7 @@ proc take { index left right } {
       lappend result [list $right $to]
     }
   }
-  set row_free($index) $result
+  set ::port_row_free($index) $result
 }
 
 # placement, nearest the pin first
@@ -227,7 +226,7 @@ foreach placement [lsort -real -index 1 $placements] {
     if { $best ne "" && $depth >= [lindex $best 0] } {
       continue
     }
-    foreach span $row_free($index) {
+    foreach span $::port_row_free($index) {
       lassign $span from to
       set left [expr {$from + $pad}]
       set right [expr {$to - $pad - $width}]
