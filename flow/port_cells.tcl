@@ -18,10 +18,33 @@ proc signal_net { net } {
   return [expr {$net ne "NULL" && [$net getSigType] eq "SIGNAL"}]
 }
 
+# cells that drive the inputs of a cell, up to the given depth
+proc fan_in { cell depth } {
+  set cells {}
+  foreach input [$cell getITerms] {
+    set net [$input getNet]
+    if { ![$input isInputSignal] || ![signal_net $net] || [llength [$net getITerms]] > 8 } {
+      continue
+    }
+    set source [$net getFirstOutput]
+    if { $source eq "NULL" || [[[$source getInst] getMaster] isBlock] } {
+      continue
+    }
+    lappend cells [$source getInst]
+    if { $depth > 1 } {
+      lappend cells {*}[fan_in [$source getInst] [expr {$depth - 1}]]
+    }
+  }
+  return $cells
+}
+
 # port cells and their targets
-# An input pin's driver counts when the SRAM pins are all that it drives; an
-# output pin's load counts when it is the only load. A gate whose only loads
-# are port cells joins them (the enable mux of a write register, say).
+# An input pin's driver counts when the SRAM pins and its own hold mux are all
+# that it drives, and an output pin's load when it is the only load. A gate
+# that feeds port cells alone and reads one of them back joins them: the hold
+# mux of a register with an enable. Other gates stay free, because a mux of the bank
+# crossbar placed at each SRAM would take all of its inputs out to every SRAM
+# (run F6: 11% more wire than run F5, and overflow at global routing).
 set target [dict create]
 set owner [dict create]
 set srams {}
@@ -71,9 +94,11 @@ foreach inst [$block getInsts] {
         unset -nocomplain driver
         continue
       }
+      set hold_cells [fan_in $driver 3]
       set outside 0
       foreach other $others {
-        if { [[$other getInst] getMaster] ne [$inst getMaster] } {
+        set load [$other getInst]
+        if { [$load getMaster] ne [$inst getMaster] && $load ni $hold_cells } {
           incr outside
         }
       }
@@ -112,6 +137,15 @@ for { set level 0 } { $level < 2 } { incr level } {
         continue
       }
       if { [[$driver getMaster] getName] in {sg13g2_tiehi sg13g2_tielo} } {
+        continue
+      }
+      set feedback 0
+      foreach cell_ahead [fan_in $driver 3] {
+        if { [dict exists $target $cell_ahead] } {
+          set feedback 1
+        }
+      }
+      if { !$feedback } {
         continue
       }
       set loads {}

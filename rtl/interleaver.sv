@@ -239,7 +239,6 @@ module interleaver
   for (genvar half = 0; half < 2; half++) begin : g_write_half
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
       (* keep *) logic [15:0] data_copy;
-      (* keep *) logic [3:0]  mask_copy;
 
       always_ff @(posedge gated_clk) begin
         if (write_beat) begin
@@ -247,18 +246,22 @@ module interleaver
         end
       end
 
-      always_ff @(posedge gated_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          mask_copy <= 4'd0;
-        end else if (write_beat) begin
-          mask_copy <= {4{layer_count[1:0] == 2'(lane)}};
-        end
-      end
-
       assign ram_data[half][16*lane +: 16] = data_copy;
 
+      // Each mask copy is a register of its own, because synthesis merges
+      // equal bits of one register even when it is marked keep.
       for (genvar group = 0; group < 4; group++) begin : g_mask_group
-        assign ram_mask[half][16*lane + 4*group +: 4] = {4{mask_copy[group]}};
+        (* keep *) logic mask_copy;
+
+        always_ff @(posedge gated_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            mask_copy <= 1'b0;
+          end else if (write_beat) begin
+            mask_copy <= layer_count[1:0] == 2'(lane);
+          end
+        end
+
+        assign ram_mask[half][16*lane + 4*group +: 4] = {4{mask_copy}};
       end
     end
   end
