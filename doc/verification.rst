@@ -210,9 +210,13 @@ Running the bench
 -----------------
 
 ``make bench`` builds the bench with Verilator as the sign-off tool does
-(``--timing``, X values seeded at random, ``-O1``) and runs every entry of
+(``--timing``, ``--x-initial unique``, ``-O1``) and runs every entry of
 ``design.json``, printing the verdict and the wall time of each run. It takes
 the SRAM model from the installed PDK and a functional model of the clock-gate
 cell from ``tb/models/sg13g2_slgcp_1.sv``, since the tool supplies both itself. All runs
-together take about 10 s on the RTL. ``make vectors`` writes the vectors
-again after a change to the model or to the stimulus.
+together take about 10 s on the RTL. Neither these runs nor the sign-off bench
+runs pass ``+verilator+rand+reset``, so every variable starts at 0. A run of
+``build/bench/obj/bench`` by hand with ``+verilator+rand+reset+1`` starts from
+all ones, and with ``+verilator+rand+reset+2`` and ``+verilator+seed+N`` from a
+random start. ``make vectors`` writes the vectors again after a change to the
+model or to the stimulus.

@@ -8,8 +8,8 @@ BENCH_MODELS := tb/models/sg13g2_slgcp_1.sv \
 	$(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(BENCH_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 
-# The tool warns only, seeds X to random values and compiles at -O1; we do the same so that
-# a run here and a run in sign-off see the same start state.
+# The tool warns only, builds with --x-initial unique and compiles at -O1. Neither it nor we
+# pass +verilator+rand+reset, so a run here and a run in sign-off both start from all zeros.
 BENCH_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
 	--x-initial unique --x-assign unique --cc --main --exe --prefix Vbench -o bench \
