@@ -141,9 +141,17 @@ Mutant survivors
 ----------------
 
 The sign-off mutant check draws its mutants from the RTL text, and we answer a
-survivor with a better test wherever the ports can show it. The survivors below
-change nothing at the ports in a zero-delay RTL simulation, so no test can
-catch them and we leave them standing.
+survivor with a better test wherever the ports can show it. Its bench runs
+start with every variable at 0, and again with every variable at 1, and it
+simulates the RTL as Yosys reads it, so the RTL's ``unique case`` checks take
+no part. The survivors below change nothing at the ports in a zero-delay RTL
+simulation from either start, so no test can catch them and we leave them
+standing.
+
+With the default seed the current sample catches 27 of 30 mutants over all
+modules and 15 of 20 in control logic. The tool sets two more control mutants
+aside by its own rule, without proof, and the eight survivors are those in the
+table.
 
 .. table:: Survivors that the ports cannot show
 
@@ -158,6 +166,33 @@ catch them and we leave them standing.
    on (``transform_engine``)          pipeline has drained when ``symbol_active`` falls, and no
                                       idle tick changes a register that a later operation reads
                                       before loading it, so only the power changes.
+   ``!rst_n`` inverted in the clock   The gate then stays shut in reset unless the mapper has
+   gate enable (``mapper``)           work, and it is open in every cycle outside reset. The
+                                      extra edges fall in the idle step without a wake, where
+                                      every register holds, because no word is pending, the read
+                                      pipeline has drained and ``map_done`` and
+                                      ``frame_release`` are already low. Every core reset after
+                                      power-up falls on ``rst_n`` and clears the registers that
+                                      have a reset whatever the gate does. Those without reset
+                                      miss their loads in reset, but each is loaded again before
+                                      it is used. ``read_mask`` loads with its own read,
+                                      ``read_mask1``, ``read_mask2`` and ``symbol_select`` load
+                                      on every edge from the wake on, and the first read comes
+                                      at least 513 cycles after the wake. At release the RTL's
+                                      first edge is the release edge and the mutant's comes a
+                                      cycle later, with the mapper idle and no frame ready in
+                                      both. At power-up from all zeros ``step`` is 0, so the
+                                      gate opens and the first edge resets the mapper. From all
+                                      ones the mapper takes one edge from its start state before
+                                      the synchronized reset falls at that same edge, which
+                                      trips the RTL's ``unique case`` check and reaches no port.
+                                      Only a start with the reset net low from time zero and
+                                      ``step[IDLE]`` set keeps the start state through the
+                                      reset, and the mapper then runs from it after release. Of
+                                      12 random starts of the qam16 run, 3 did so and gave wrong
+                                      samples at ``iq_data``, and 3 more tripped the check at
+                                      the first edge only. In silicon the reset is
+                                      level-sensitive, so only the power changes.
    ``drain_state[1]`` stuck at 0 in   The compare then differs only for state code 3, which the
    ``fifo_push`` (``output_stage``)   drain sequence never takes.
    ``iteration_access`` without       An illegal ``ITERATIONS`` write also enters the wait-state
