@@ -148,10 +148,11 @@ no part. The survivors below change nothing at the ports in a zero-delay RTL
 simulation from either start, so no test can catch them and we leave them
 standing.
 
-With the default seed the current sample catches 27 of 30 mutants over all
-modules and 15 of 20 in control logic. The tool sets two more control mutants
-aside by its own rule, without proof, and the eight survivors are those in the
-table.
+With the default seed the current sample catches 15 of 20 mutants in control
+logic, and the tool sets two more aside by its own rule, without proof. Over
+all modules it catches 28 of 30 when its proof for the ``drain_state`` mutant
+finishes and 27 of 30 when it does not. We saw both on the same RTL, so that
+row stays in the table with the seven other survivors.
 
 .. table:: Survivors that the ports cannot show
 
@@ -194,7 +195,9 @@ table.
                                       the first edge only. In silicon the reset is
                                       level-sensitive, so only the power changes.
    ``drain_state[1]`` stuck at 0 in   The compare then differs only for state code 3, which the
-   ``fifo_push`` (``output_stage``)   drain sequence never takes.
+   ``fifo_push`` (``output_stage``)   drain sequence never takes. The tool proves this one
+                                      equivalent when the proof finishes in its time (about 10 s
+                                      in one of our runs) and otherwise lists it as a survivor.
    ``iteration_access`` without       An illegal ``ITERATIONS`` write also enters the wait-state
    ``!data_error``                    path, but the ERROR response already holds
    (``ahb_registers``)                ``ahb_hreadyout`` low in its first cycle, and the second
