@@ -24,14 +24,18 @@ set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 2.00E-04
 # The SRAM's abstract has no antenna values, so repair_antennas cannot see the
 # gates behind its input pins, nor the length of wire that its outputs give the
 # gates they drive. Each SRAM input driven by logic gets an sg13g2_antennanp
-# just outside the SRAM's halo, in line with the pin, and each gate that an
-# SRAM output drives gets one beside it. Tie-driven inputs are left out: the
-# tie cell stands next to the pin and its drain is the diode.
+# and each gate that an SRAM output drives gets one beside it. Tie-driven
+# inputs are left out: the tie cell stands next to the pin and its drain is
+# the diode. An input's diode goes beside its port cell when that is within
+# 100 um of the pin, and otherwise just outside the SRAM's halo in line with
+# the pin. A fixed spot at the halo lies among the port cells, where
+# legalization pushed 230 diodes more than 50 um off their nets (run F7).
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set gap [expr {int($::env(SRAM_DIODE_GAP) * $units)}]
 set row_height [$diode_master getHeight]
+set near [expr {int(100 * $units)}]
 set diodes 0
 
 proc add_diode { block master net x y } {
@@ -71,7 +75,11 @@ foreach sram [$block getInsts] {
       continue
     }
     lassign [$iterm getAvgXY] ok x y
-    if { $y - [$box yMin] < [$box yMax] - $y } {
+    set driver_box [expr {$driver eq "NULL" ? "" : [[$driver getInst] getBBox]}]
+    if { $driver_box ne "" && abs([$driver_box xMin] - $x) + abs([$driver_box yMin] - $y) < $near } {
+      set x [$driver_box xMax]
+      set y [$driver_box yMin]
+    } elseif { $y - [$box yMin] < [$box yMax] - $y } {
       set y [expr {[$box yMin] - $gap - $row_height}]
     } else {
       set y [expr {[$box yMax] + $gap}]
