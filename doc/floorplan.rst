@@ -25,10 +25,11 @@ the core is (641,412 + 1,200,819) / 0.56 = 3.29 mm2:
    die     2,166.20       1,553.08       3.364
    ======= ============== ============== ==========
 
-The die adds a margin of about 10 um on every side. ORFS sizes the core once
-before scan replacement; ``flow/floorplan.tcl`` sizes it again afterwards,
-with the same utilization and aspect ratio, because the scan flip-flops are
-larger.
+The die adds a margin of about 10 um on every side. Since the RTL freeze
+the outline is fixed in ``flow/config.mk`` (``DIE_AREA`` and ``CORE_AREA``),
+so a later RTL change keeps it. The per-SRAM write registers of design
+review R19 raised the starting utilization to 56.6%, and the floorplan
+check allows at most 57% before the outline has to be derived again.
 
 SRAM rows
 ---------
@@ -76,6 +77,22 @@ The central channel and the centre strip hold 611,879 um2 of logic in
 1,748,064 um2 of free area, 35.0% before the clock tree and repair, well
 under the 55% limit of the plan (design review R7). The script stops the
 flow if that density passes 55%.
+
+SRAM port cells
+---------------
+
+Every SRAM signal pin has its port cell placed in line with the pin, just
+outside the keep-out (``flow/port_cells.tcl``, before the first global
+placement). A port cell is the register or gate that alone drives an input
+pin (address, enables, write data, bit mask), together with the hold mux of
+a register with an enable, or the register that alone captures an output
+pin. The cells are fixed while global placement runs, so that it pulls
+their fan-in towards the SRAM edge, and released afterwards for repair and
+legalization. Gates that feed several SRAMs, such as the bank crossbar's
+muxes, stay free. Without this the port registers sat among their fan-in in
+the centre strip, on average 170 to 340 um from their pins (run F5), and a
+write data bit reached four interleaver pins spread over 600 um of the SRAM
+edge.
 
 Pins
 ----

@@ -70,11 +70,16 @@ set sram_width [expr {[$sram_master getWidth] / double($units)}]
 set sram_height [expr {[$sram_master getHeight] / double($units)}]
 
 # outer channel heights
-# A halo on each side plus the port registers at the local density, in whole rows.
+# A halo on each side plus a band for the port cells, in whole rows. The port
+# cells sit at the SRAM edge, where hold buffers, clock buffers, tie cells and
+# antenna diodes join them: 1.65 times their own area beside the first output
+# buffer on run F7, whose seven-row band ended 82% full. We size the band for
+# the port cells alone at 30%, which leaves the whole at about 50%.
+set port_density 0.30
 foreach {channel upper} {north A south D} {
   set west [port_area $sram($upper,west)]
   set east [port_area $sram($upper,east)]
-  set band($channel) [expr {ceil(max($west, $east) / $local_density / $sram_width / $row_height) * $row_height}]
+  set band($channel) [expr {ceil(max($west, $east) / $port_density / $sram_width / $row_height) * $row_height}]
   set height($channel) [expr {2 * $halo_y + $band($channel)}]
   set logic($channel) [expr {$west + $east}]
   utl::info FLW 503 [format "%s channel %.2f um high for %.0f and %.0f um2 of port logic" $channel $height($channel) $west $east]
