@@ -38,3 +38,4 @@ clean:
 -include flow/flow.mk
 -include tests/units/units.mk
 -include scripts/checks.mk
+-include scripts/views.mk

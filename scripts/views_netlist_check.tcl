@@ -1,0 +1,61 @@
+# Read-back of a hand-off netlist with its SDC and, where given, its SPEF
+
+set netlist $::env(NETLIST)
+set sdc $::env(SDC)
+set corner $::env(CORNER)
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+set instances $::env(INSTANCES)
+
+proc fail { message } {
+  puts "FAIL: $message"
+  exit 1
+}
+
+foreach path [list $netlist $sdc {*}[expr {$spef ne "" ? [list $spef] : {}}]] {
+  if { ![file isfile $path] } {
+    fail "no file $path"
+  }
+}
+
+source [file dirname [info script]]/views_libraries.tcl
+read_verilog $netlist
+link_design pechora_ofdm
+set count [llength [get_cells *]]
+if { $count != $instances } {
+  fail "$netlist links $count instances, the database has $instances"
+}
+
+# As sign-off reads it: the tree is built, so the port budgets count from the
+# mean register arrival.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+if { $spef ne "" } {
+  sta::redirect_string_begin
+  read_spef $spef
+  set messages [string trim [sta::redirect_string_end]]
+  if { $messages ne "" } {
+    puts $messages
+    fail "read_spef reported [llength [split $messages "\n"]] lines on $spef"
+  }
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+       || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
+    puts $annotation
+    fail "no annotation summary from report_parasitic_annotation"
+  }
+  if { $unannotated + $partial > 0 } {
+    report_parasitic_annotation -report_unannotated
+    fail "$unannotated unannotated and $partial partially annotated drivers with $spef"
+  }
+}
+
+report_checks -path_delay max -group_path_count 1
+report_checks -path_delay min -group_path_count 1
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "PASS: %s at %s, %d instances%s: worst setup %.3f ns, hold %.3f ns" [file tail $netlist] $corner $count \
+  [expr {$spef ne "" ? ", every driver annotated" : ""}] $setup $hold]
