@@ -28,8 +28,11 @@ VIEWS_SIGNOFF ?= $(if $(VIEWS_SIGNOFF_FRESH),$(SIGNOFF_OUT),$(VIEWS_ROOT)/build/
 .PHONY: views views-parasitics views-files views-check views-check-bad
 
 # The flow comes first, then the parasitics, then the views, each in a make of
-# its own, so that each sees the files that the one before wrote.
-views: finish
+# its own, so that each sees the files that the one before wrote. ORFS streams
+# the GDS again, with a new date in its header, every time its finish stage is
+# called, so the flow runs only where no GDS exists yet: the hand-off GDS must
+# be the very file that sign-off checked.
+views: $(if $(wildcard $(VIEWS_GDS)),,finish)
 	$(MAKE) --no-print-directory views-parasitics
 	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-files
 
@@ -77,6 +80,7 @@ endef
 $(HANDOFF)/pechora_ofdm.gds: $(VIEWS_GDS) $(HANDOFF)/pechora_ofdm.pins scripts/views_gds_check.py
 	@mkdir -p $(HANDOFF)
 	cp $(VIEWS_GDS) $@.tmp
+	cd $(HANDOFF) && sha256sum $(VIEWS_GDS) | sed 's|  .*|  pechora_ofdm.gds|' > pechora_ofdm.gds.sha256
 	$(call views_step,gds,klayout -b -r scripts/views_gds_check.py -rd gds=$@.tmp -rd table=$(HANDOFF)/pechora_ofdm.pins)
 	@mv $@.tmp $@
 
@@ -133,8 +137,7 @@ $(VIEWS_MODELS): $(HANDOFF)/pechora_ofdm_%.lib: $(VIEWS_ODB) scripts/views_model
 		$(HANDOFF)/pechora_ofdm_slow_1p08V_125C.spef $(HANDOFF)/pechora_ofdm_typ_1p20V_25C.spef $(HANDOFF)/pechora_ofdm_fast_1p32V_m40C.spef
 	$(call views_step,model_$*,DATABASE=$(VIEWS_ODB) SPEF=$(HANDOFF)/pechora_ofdm_$(VIEWS_MODEL_CORNER).spef \
 		SDC=$(HANDOFF)/pechora_ofdm.$(VIEWS_MODEL_MODE).sdc MODE=$(VIEWS_MODEL_MODE) CORNER=$(VIEWS_MODEL_CORNER) \
-		OUTPUT=$@.tmp MIN_OUTPUT=$(HANDOFF)/pechora_ofdm_$*_min.lib $(VIEWS_OPENROAD) scripts/views_model.tcl)
-	@mv $@.tmp $@
+		OUTPUT=$@ MIN_OUTPUT=$(HANDOFF)/pechora_ofdm_$*_min.lib $(VIEWS_OPENROAD) scripts/views_model.tcl)
 
 # approved-list report of the routed netlist
 $(HANDOFF)/pechora_ofdm.approved.rpt: $(VIEWS_ODB) scripts/check_approved.tcl

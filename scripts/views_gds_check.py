@@ -40,5 +40,5 @@ placed = sum(1 for instance in top.each_inst() if instance.cell.name == sram)
 if placed != 8:
     fail(f"{placed} instances of {sram} in the top cell, not 8")
 
-print(f"PASS: {gds}: top cell pechora_ofdm {box.width():.3f} x {box.height():.3f} um, "
+print(f"PASS: the GDS reads back: top cell pechora_ofdm {box.width():.3f} x {box.height():.3f} um, "
       f"{layout.cells()} cells, 8 SRAMs with their layout ({children} subcells)")

@@ -117,4 +117,4 @@ foreach layer $obstructed {
 dict for {kind count} $sides {
   puts [format "%-34s %4d" $kind $count]
 }
-puts "PASS: $lef reads back: $width x $height um, [llength $names] pins as in the database, obstructions on [join $obstructed {, }]"
+puts "PASS: the LEF reads back: $width x $height um, [llength $names] pins as in the database, obstructions on [join $obstructed {, }]"

@@ -207,12 +207,12 @@ if { [catch {shift_tables $lines {rising_edge delay} {cell_rise cell_fall} $dela
 }
 lassign $result min_lines delays_changed delay_least delay_most
 
-set file [open $output w]
+set file [open $output.tmp w]
 puts $file "/* Written by scripts/views_model.tcl from the routed pechora_ofdm, $mode mode: longest delays, checks with their OCV share */"
 puts $file [join $lines "\n"]
 close $file
 
-set file [open $min_output w]
+set file [open $min_output.tmp w]
 puts $file "/* Written by scripts/views_model.tcl from the routed pechora_ofdm, $mode mode: shortest delays for -min analysis, checks with their OCV share */"
 puts $file [join [lmap line $min_lines {regsub "^library \\($library\\)" $line "library (${library}_min)"}] "\n"]
 close $file
@@ -220,4 +220,6 @@ close $file
 puts [format "OCV share added to %d check tables: %.3f to %.3f ns" $checks_changed $check_least $check_most]
 puts [format "shortest delays of %d output tables in the -min model: %.3f to %.3f ns from the longest, %d kept without a hold check" \
   $delays_changed $delay_least $delay_most $unheld]
+file rename -force $output.tmp $output
+file rename -force $min_output.tmp $min_output
 puts "PASS: [file tail $output] and [file tail $min_output] written"

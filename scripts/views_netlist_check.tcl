@@ -40,22 +40,48 @@ if { $spef ne "" } {
     fail "read_spef reported [llength [split $messages "\n"]] lines on $spef"
   }
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
   if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
     puts $annotation
     fail "no annotation summary from report_parasitic_annotation"
   }
-  if { $unannotated + $partial > 0 } {
-    report_parasitic_annotation -report_unannotated
-    fail "$unannotated unannotated and $partial partially annotated drivers with $spef"
+
+  # A driver that reaches no load has nothing to annotate: the clock tree's
+  # dummy loads leave their outputs open, and an unread input drives nothing.
+  set missing {}
+  set open 0
+  foreach line [split $annotation "\n"] {
+    if { ![regexp {^ (\S+)$} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin ne "" } {
+      set net [get_nets -quiet -of_objects $pin]
+      set loads [expr {$net in {"" NULL} ? 0 : [llength [get_pins -quiet -of_objects $net]] - 1 + [llength [get_ports -quiet [get_full_name $net]]]}]
+    } else {
+      set net [get_nets -quiet $name]
+      set loads [expr {$net in {"" NULL} ? 0 : [llength [get_pins -quiet -of_objects $net]]}]
+    }
+    if { $loads == 0 } {
+      incr open
+    } else {
+      lappend missing $name
+    }
   }
+  if { [llength $missing] > 0 || $partial > 0 } {
+    puts [join [lrange $missing 0 19] "\n"]
+    fail "[llength $missing] unannotated and $partial partially annotated drivers with $spef"
+  }
+  set annotated ", every driver with a load annotated ($open without one)"
+} else {
+  set annotated ""
 }
 
 report_checks -path_delay max -group_path_count 1
 report_checks -path_delay min -group_path_count 1
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-puts [format "PASS: %s at %s, %d instances%s: worst setup %.3f ns, hold %.3f ns" [file tail $netlist] $corner $count \
-  [expr {$spef ne "" ? ", every driver annotated" : ""}] $setup $hold]
+puts [format "PASS: %s at %s with %s, %d instances%s: worst setup %.3f ns, hold %.3f ns" [file tail $netlist] $corner \
+  [file tail $sdc] $count $annotated $setup $hold]
