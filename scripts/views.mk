@@ -176,8 +176,16 @@ $(VIEWS_LOGS)/lib_%.pass: $(HANDOFF)/pechora_ofdm_%.lib $(HANDOFF)/pechora_ofdm.
 # fast corners in both modes. A difference over VIEWS_TOLERANCE fails.
 VIEWS_COMPARE = $(HANDOFF)/compare
 
-views-check: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_COMPARE)/$(mode)_$(corner).diff))
-	@cat $^
+VIEWS_DIFFS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_COMPARE)/$(mode)_$(corner).diff))
+
+.PHONY: views-check-files
+.PRECIOUS: $(VIEWS_COMPARE)/%.flat $(VIEWS_COMPARE)/%.model
+
+views-check:
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-check-files
+	@cat $(VIEWS_DIFFS)
+
+views-check-files: $(VIEWS_DIFFS)
 
 $(VIEWS_COMPARE)/%.flat: $(HANDOFF)/pechora_ofdm_physical.v $(HANDOFF)/pechora_ofdm.func.sdc $(HANDOFF)/pechora_ofdm.shift.sdc \
 		$(HANDOFF)/pechora_ofdm_slow_1p08V_125C.spef $(HANDOFF)/pechora_ofdm_fast_1p32V_m40C.spef \

@@ -3,8 +3,10 @@
 # The result is a dict from {kind clock} to slack in ns. From an input, kind is
 # "check" for a path that ends at a register or macro pin and "port" for one that
 # ends at an output; into an output, "clocked" by the launching clock or "port"
-# from an input. A path under set_max_delay or set_min_delay is a "bound", and
-# one with no clock at its other end has the clock "none".
+# from an input that has a delay on that clock. A path from an input without
+# such a delay is found from the input only, because a search from every input
+# at each output took minutes. A path under set_max_delay or set_min_delay is a
+# "bound", and one with no clock at its other end has the clock "none".
 proc port_slacks { port side { edge "" } } {
   set to [expr {$edge eq "" ? "-to" : "-${edge}_to"}]
   set from [expr {$edge eq "" ? "-from" : "-${edge}_from"}]
@@ -13,7 +15,6 @@ proc port_slacks { port side { edge "" } } {
     foreach clock [all_clocks] {
       lappend searches [list -from $clock $to $port]
     }
-    lappend searches [list -from [all_inputs] $to $port]
   } else {
     set searches [list [list $from $port]]
   }
