@@ -1,0 +1,344 @@
+Pechora-OFDM integration notes
+==============================
+
+``pechora_ofdm`` is handed to the chip as a hard block of 2,166.20 x
+1,553.08 um with its origin at the lower left corner; the pin sides below
+hold for R0. It holds 49,189 functional cells and eight
+RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs, uses
+Metal1 to Metal5 for signals and TopMetal1 for its supply straps, and leaves
+TopMetal2 to the chip. This note gives what the chip needs to place, feed,
+clock, constrain and test it.
+
+Every figure below comes from run F5 (commit a042fec, the base run of
+``make signoff``), whose layout gives the same sign-off figures as F4
+(runs/full_pass.rst). The sign-off figures are from a run of sign-off's
+parasitics, slack, clocks, power and IR checks on F5's layout; the rest were
+measured on F5's routed database, its hand-off views and sign-off's
+parasitics by the scripts named with them.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/handoff/`` from the routed
+database and GDS of the flow (``6_final.odb``, ``6_final.gds``) and reads
+each one back. The target fails if a view cannot be written or read back.
+On F5 it took 4 min 43 s on 4 threads with the parasitics already
+exported.
+
+.. table:: Hand-off views
+
+   ============================================ =================================================== ========================================
+   file                                         content                                             read back
+   ============================================ =================================================== ========================================
+   ``pechora_ofdm.gds``                         the flow's GDS with the SRAM layouts merged, the    KLayout: one top cell of the die's size,
+                                                file that sign-off's DRC and LVS read, with its     eight SRAMs with their layout
+                                                SHA-256 in ``pechora_ofdm.gds.sha256``
+   ``pechora_ofdm.lef``                         abstract: size, pins on their layers, supply        OpenROAD with the kit's technology LEF,
+                                                straps as pins, obstructions, antenna areas         against the database's pins
+   ``pechora_ofdm.v``                           final netlist without fill and antenna diodes       OpenSTA: link, SDC, report_checks
+   ``pechora_ofdm_physical.v``                  final netlist with every cell (153,685)             OpenSTA: link, SDC, SPEF, report_checks
+   ``pechora_ofdm_CORNER.spef``                 sign-off's extraction at the slow, typical and      every driver with a load annotated
+                                                fast corners
+   ``pechora_ofdm.func.sdc``,                   the mode's constraints without                      read with each netlist
+   ``pechora_ofdm.shift.sdc``                   ``set_driving_cell``
+   ``pechora_ofdm_MODE_CORNER.lib``             Liberty model for setup, both modes, three corners  OpenSTA: pins against the netlist, arcs
+   ``pechora_ofdm_MODE_CORNER_min.lib``         Liberty model for hold (``read_liberty -min``)      as above
+   ``pechora_ofdm.approved.rpt``                every master of the routed netlist on the approved  ``scripts/check_approved.tcl``
+                                                list
+   ``pechora_ofdm.density.rpt``                 metal and front-end density of the GDS
+   ============================================ =================================================== ========================================
+
+The SPEF files are the ones that sign-off extracts (``parasitics/`` of its
+run), so the models carry the parasitics that the block was signed off
+with.
+
+Pins
+----
+
+Every signal pin sits on the die edge: Metal3 pins of 0.72 x 0.20 um on the
+west and east edges, Metal2 pins of 0.20 x 0.72 um on the north and south
+edges. The west and east pins lie within the span of the central channel,
+between the keep-outs of the PAPR bank rows, and the clock, reset and scan
+pins near the middle of their edges.
+
+.. table:: Pins (run F5, y or x of the pin centres in um)
+
+   ============ ================================================= ===== ====== ====================== =======================
+   interface    ports                                             side  layer  span (um)              budget, clock
+   ============ ================================================= ===== ====== ====================== =======================
+   encoder      ``enc_valid``, ``enc_ready``, ``enc_data[15:0]``, west  Metal3 y 699.30 to 760.62     3.5 ns in and out,
+                ``enc_layer``, ``enc_first``                                                          ``core_clk``
+   AHB-Lite     ``fabric_clk``, ``fabric_rst_n``, ``ahb_hsel``,   west  Metal3 y 480.90 to 1,073.10   10 ns in and out,
+                ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,                                             ``fabric_clk``
+                ``ahb_hwrite``, ``ahb_hsize[2:0]``,
+                ``ahb_hwdata[31:0]``, ``ahb_hready``,
+                ``ahb_hreadyout``, ``ahb_hresp``,
+                ``ahb_hrdata[31:0]``
+   up-converter ``iq_valid``, ``iq_ready``, ``iq_data[31:0]``     east  Metal3 y 525.42 to 663.18     3.9 ns in and out,
+                                                                                                      ``core_clk``
+   timing block ``sym_strobe``                                    east  Metal3 y 690.90               3.5 ns in, ``core_clk``
+   core clock   ``core_clk``, ``core_rst_n``                      north Metal2 x 1,063.20 to 1,102.56
+   scan         ``scan_en``, ``test_mode``, ``scan_in[15:0]``,    south Metal2 x 1,023.84 to 1,142.88 3.5 ns in and out
+                ``scan_out[15:0]``                                                                    (scan data)
+   ============ ================================================= ===== ====== ====================== =======================
+
+The budgets are the specification's (Pechora-OFDM specification, clocks,
+resets and modes) with minimum delays of 0 ns. They count from the mean
+clock arrival at the block's registers, as sign-off measures them, and not
+from the clock edge at the block's clock pin. Seen from the pin, the block
+takes the mean insertion delay (table below) on top: at the slow corner an
+encoder input must arrive within 2.548 + 3.5 = 6.048 ns of the ``core_clk``
+edge at the block's pin and may change 2.548 ns after it. Sign-off timed
+each input driven by an sg13g2_buf_4 and each output with 20 fF, and a
+weaker driver or a larger load takes its difference from the budget. The
+outputs are driven by sg13g2_buf_1, so a long chip route needs a buffer near
+the pin.
+
+Nine read data bits (``ahb_hrdata[20, 21, 23, 24, 25, 26, 27, 29, 31]``)
+are tied low by tie cells, and ``ahb_htrans[0]`` is not read.
+
+Timing with the models
+----------------------
+
+The chip can time the block through the Liberty models: the setup model with
+``read_liberty -max`` and the ``_min`` model with ``read_liberty -min``, one
+pair for each corner. Their check arcs count from the clock edge at the
+block's pin and already include the block's 5% OCV share, which OpenSTA's
+``write_timing_model`` leaves out. Their delay arcs carry no derate, so the
+chip's own ``set_timing_derate`` must apply to the block's instance as to
+any cell. The ``_min`` model holds the shortest delay from each clock to each
+output, because ``write_timing_model`` writes only the longest, which would
+make hold at the chip optimistic, by up to 3.1 ns at ``ahb_hrdata[16]`` at
+the slow corner.
+
+``make views-check`` times every port through the models and through the
+flat netlist with its SPEF, with the hand-off SDC, at the slow and fast
+corners in both modes, and fails on a difference over 20 ps.
+
+.. table:: Models against the flat netlist (run F5, ``make views-check``)
+
+   ====== ================ ============== ===================
+   mode   corner           port slacks    largest difference
+   ====== ================ ============== ===================
+   func   slow_1p08V_125C  294            0.002 ns
+   func   fast_1p32V_m40C  294            0.002 ns
+   shift  slow_1p08V_125C  64             0.002 ns
+   shift  fast_1p32V_m40C  64             0.002 ns
+   ====== ================ ============== ===================
+
+The model cannot hold a port that the block constrains only by a bound
+(``set_max_delay -ignore_clock_latency``): the two resets in both modes, and
+every functional port in the shift mode. It turns the bound into a setup arc
+against the capture clock, which counts that clock's insertion delay, so
+the check lists these ports without comparing them. The chip must keep the
+block's own bound on them (one ``core_clk`` period from the pin to the first
+register, with no hold check) and judge it on the netlist.
+
+A model written from the wrong SDC is caught: ``make views-check-bad``
+writes one from ``tests/cases/views_wrong.func.sdc``, which keeps
+``set_driving_cell``, and 293 of the 294 port slacks at the slow corner then
+differ by 0.08 to 0.27 ns. A different input delay or clock period in the
+SDC changes no arc, since ``write_timing_model`` drops the port delays and
+the periods.
+
+Clocks
+------
+
+``core_clk`` enters at the north edge and drives two sg13g2_buf_16,
+0.146 pF at the slow corner.
+``fabric_clk`` enters at the west edge and drives one sg13g2_buf_16,
+0.053 pF. The two clocks are asynchronous, and every crossing inside the
+block is a two-flop synchronizer or data held under a handshake. The chip
+must not time paths between them through the block, and it must not merge
+them into one clock.
+
+.. table:: Insertion delay and skew from the clock pin to the registers (run F5)
+
+   ============== ================= ================ ============== ===========
+   clock          corner            mean (ns)        range (ns)     skew (ns)
+   ============== ================= ================ ============== ===========
+   ``core_clk``   slow_1p08V_125C   2.548            2.384 to 2.669 0.285
+   ``core_clk``   typ_1p20V_25C     1.633
+   ``core_clk``   fast_1p32V_m40C   1.126            1.037 to 1.197 0.160
+   ``fabric_clk`` slow_1p08V_125C   0.528            0.518 to 0.537 0.019
+   ``fabric_clk`` typ_1p20V_25C     0.332
+   ``fabric_clk`` fast_1p32V_m40C   0.222            0.215 to 0.227 0.012
+   ============== ================= ================ ============== ===========
+
+The means are sign-off's (``clocks``); the ranges and skews are from
+``scripts/sram_clock_lead.tcl`` on sign-off's parasitics, which measures the
+slow and fast corners only. The registers at the ports lie within 0.112 ns
+of the mean at the slow corner, 0.066 ns at the typical and 0.050 ns at the
+fast one (sign-off, ``port_skew``). The tree's largest clock-pin slew at the
+typical corner is 100 ps.
+
+The SRAM clock pins are clocked ahead of the registers, from taps on the
+tree (design review R9). The lead is 0.739 to 0.904 ns at the slow corner
+(limit 0.6 to 1.0) and 0.309 to 0.394 ns at the fast corner (at least 0.25),
+from the same script. It is the block's own matter and needs nothing from
+the chip.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage ``reset_sync`` in their own clock domain, so the chip can drive
+them from any source. A reset ends two rising edges of its clock after the
+pin rises. ``test_mode`` takes the resets straight from their pins.
+
+.. table:: Resets alone (Pechora-OFDM specification, clocks, resets and modes)
+
+   ================ ======================================================= =========================================
+   reset            what it does                                            what stays
+   ================ ======================================================= =========================================
+   ``core_rst_n``   every core unit idle, the frames being written and      the fabric registers; after the reset the
+                    read dropped, output queue, counters and valid flag     core fetches a fresh snapshot, and no
+                    cleared, ``enc_ready`` and ``iq_valid`` low             beat is taken and every strobe queues a
+                                                                            zero period until it arrives
+   ``fabric_rst_n`` registers to their defaults, ``ahb_hreadyout`` low      the core, which runs on its last snapshot
+                    until two fabric cycles after the pin rises
+   ================ ======================================================= =========================================
+
+The block's SDC bounds each reset from its pin to the first register by one
+core period and checks no removal. ``core_rst_n`` carries 0.226 pF and
+``test_mode`` 0.290 pF at the slow corner, both with antenna diodes inside
+(below).
+
+Scan
+----
+
+The block has 16 chains, stitched by location, with no lock-up latches and
+no chain that mixes clocks. ``scan_en`` opens every clock gate and selects
+the scan inputs, and ``test_mode`` bypasses the reset synchronizers; both are
+0 in functional use. Each ``scan_out`` is the AND of its chain's last
+flip-flop and ``scan_en``, so it is low in functional use. In the shift mode
+both clocks run at 25 MHz, and the scan data ports have 3.5 ns in and out
+against the clock of their chain.
+
+.. table:: Scan chains (run F5, ``scripts/scan_shift.py`` on the hand-off netlist)
+
+   ========== ============== ====================== ================================
+   chains     clock          flip-flops             ports
+   ========== ============== ====================== ================================
+   0 to 14    ``core_clk``   319 or 320 each        ``scan_in[14:0]``, ``scan_out[14:0]``
+   15         ``fabric_clk`` 169                    ``scan_in[15]``, ``scan_out[15]``
+   ========== ============== ====================== ================================
+
+The chip's tester must shift chain 15 with ``fabric_clk`` and the others with
+``core_clk``, and must hold the functional ports still while it shifts (the
+shift mode bounds their paths but does not budget them).
+
+Supplies and power grid
+-----------------------
+
+The block has one supply pair. Its pins are the TopMetal1 straps of its grid,
+2.2 um wide and upright, from y = 11.12 to 1,542.46 um: 28 ``VDD`` straps
+from x = 60.38 to 2,101.58 um and 29 ``VSS`` straps from x = 22.58 to
+2,139.38 um (left edges), each rail on a 75.6 um pitch, with ``VSS`` 37.8 um
+to the left of each ``VDD``. They reach the cell rails by stacked vias and
+the SRAMs' Metal4 supply pins through Metal5 straps over the SRAMs.
+
+The chip feeds the block by crossing these straps with its TopMetal2 straps,
+which run horizontally over the whole block, and by dropping TopVia2 at
+every crossing with a strap of the same net. The block's abstract leaves
+TopMetal2 and TopVia2 free for that.
+
+.. table:: Static IR drop (run F5, sign-off ``ir``, typical corner, workload run at 66.4 mW)
+
+   ====== ================== =============================================== ==============================
+   rail   drop               worst place                                     share of the 3% rail budget
+   ====== ================== =============================================== ==============================
+   VSS    0.101% (1.22 mV)   clock buffer of ``u_engine.engine_clk`` at      3.4%, which leaves 2.90% to
+                             (1,336.08, 1,114.71)                            the chip
+   VDD    0.094% (1.13 mV)   SRAM clock tap at (1,517.04, 687.45)            3.1%, which leaves 2.91% to
+                                                                             the chip
+   ====== ================== =============================================== ==============================
+
+Note that these drops assume ideal supplies along every TopMetal1 pin shape
+at once (sign-off's note: "VSS over its 29 pin shapes on TopMetal1; VDD
+over its 28 pin shapes on TopMetal1"). The plan fed the grid only where the
+chip's TopMetal2 straps, one every 100 um, cross the block's straps, but
+``signoff/pechora_ofdm.toml`` lists no such sources, so the drop with the
+chip's feed pattern has not been measured. The block's drop will be higher
+than 0.1% once the current flows along the straps to the crossings; the
+chip should count the block's share from its own analysis with the block's
+layout until the block is run with those feed points. On F4, whose layout is
+the same, every grid segment and via was within the technology LEF's DC
+limit (``own-check-current``, worst Metal1 at 22.8%).
+
+Keep-outs and obstructions
+--------------------------
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole die, so
+the chip can neither place cells over the block nor route across it below
+TopMetal2. The block's own keep-outs (the 20 um halos around its SRAMs) are
+inside its outline and need nothing from the chip. The block asks for no
+halo outside its die, but every signal pin sits on the die edge, so the chip
+must leave room to reach them: 108 Metal3 pins on the west edge over about
+590 um and 35 on the east edge over about 170 um.
+
+Antennas
+--------
+
+The abstract gives each signal pin the gate and diffusion areas that the
+cells on its net inside the block present (``ANTENNAGATEAREA`` and
+``ANTENNADIFFAREA``, summed from the cell and SRAM LEFs by
+``scripts/views_lef_fix.py``), so that the chip's antenna check sees the
+gates behind the block's inputs. Most inputs reach a single sg13g2_buf_1
+input (0.18 um2 of gate), which a long chip wire on any layer can break.
+Only three inputs carry antenna diodes inside the block, placed by the
+flow's antenna repair: ``core_rst_n`` (2), ``sym_strobe`` (1) and
+``test_mode`` (9). The chip should place an sg13g2_antennanp beside each of
+the block's other inputs, or keep its wires to them short. The partial
+metal area of the block's own wire from the pin to the gate is not in the
+abstract.
+
+Metal fill and density
+----------------------
+
+The block has no metal or active fill: its rows are filled with
+sg13g2_fill cells only, and sign-off's DRC ran without the density rules.
+Its GDS is far under the kit's minimum densities on every metal:
+
+.. table:: Density of the block's GDS (run F5, ``scripts/views_density.py``, 800 um windows at a 400 um step)
+
+   =========== ========== ============== ===============================
+   layer       over die   windows        kit rule, global (window)
+   =========== ========== ============== ===============================
+   Activ       31.5%      30.5 to 36.1%  35 to 55% (25 to 65%)
+   GatPoly     21.8%      19.5 to 24.5%  at least 15%
+   Metal1      27.5%      24.2 to 30.5%  35 to 60% (25 to 75%)
+   Metal2      17.9%      10.8 to 22.1%  35 to 60% (25 to 75%)
+   Metal3      21.3%      14.2 to 26.2%  35 to 60% (25 to 75%)
+   Metal4      20.3%      10.2 to 25.3%  35 to 60% (25 to 75%)
+   Metal5      13.4%      9.5 to 16.2%   35 to 60% (25 to 75%)
+   TopMetal1   5.7%       5.7 to 6.0%    25 to 70%
+   TopMetal2   0.0%       0.0%           25 to 70%
+   =========== ========== ============== ===============================
+
+The chip's fill must therefore cover the block's area on Activ, Metal1 to
+Metal5, TopMetal1 and TopMetal2, and it must run on the merged GDS: a fill
+tool that reads the abstract sees the whole die obstructed and leaves it
+empty, which fails the window rules over 3.4 mm2. Fill over the block adds
+capacitance to its nets that none of the hand-off views contains. The
+block's setup slack is +0.054 ns at the slow corner and its hold slack
++0.048 ns at the fast corner (sign-off), so after fill the chip must extract
+the block's area again and time it flat with its netlist, or keep the fill
+at the spacing the chip's extraction shows to be harmless.
+
+What sign-off did not check
+---------------------------
+
+* The SRAMs are black boxes to sign-off's DRC and LVS: their insides are
+  taken as the kit delivers them.
+* Metal and active density, and any fill (above).
+* The IR drop with the chip's feed points (above); it was judged with ideal
+  supplies on every TopMetal1 pin.
+* Antenna effects of chip wires on the block's pins; sign-off's antenna
+  check covers the block's own wires.
+* The chip's timing: the block is signed off with its own port budgets and a
+  driver and load of its own at each port.
+* Slew and capacitance at 20 pins (slew) and 13 (capacitance) at the slow
+  corner, nearly all at ``u_interleaver.u_ram1``, stand open on the pending
+  list with F4's figures (README, open items). They are inside the block and
+  do not change its ports, but the block is not signed off.
