@@ -73,7 +73,7 @@ define views_step
 	@echo "== $(1)"
 	@cd $(VIEWS_ROOT) && $(2) > $(VIEWS_LOGS)/$(1).log 2>&1 || { tail -n 30 $(VIEWS_LOGS)/$(1).log; \
 		echo "$(1) failed, see $(VIEWS_LOGS)/$(1).log"; exit 1; }
-	@grep -h -e '^PASS' -e '^FAIL' -e '^OCV share' -e 'functional and' -e '^antenna' -e '^density' $(VIEWS_LOGS)/$(1).log || true
+	@grep -h -e '^PASS' -e '^FAIL' -e '^OCV share' -e 'functional and' -e '^antenna' -e '^shortest' $(VIEWS_LOGS)/$(1).log || true
 endef
 
 # GDS, the file that sign-off's DRC and LVS read
@@ -207,7 +207,7 @@ $(VIEWS_COMPARE)/%.model: $(HANDOFF)/pechora_ofdm_%.lib $(HANDOFF)/pechora_ofdm.
 $(VIEWS_COMPARE)/%.diff: $(VIEWS_COMPARE)/%.flat $(VIEWS_COMPARE)/%.model scripts/views_compare_diff.tcl
 	$(call views_step,compare_$*,tclsh scripts/views_compare_diff.tcl $(VIEWS_COMPARE)/$*.flat $(VIEWS_COMPARE)/$*.model \
 		$(VIEWS_TOLERANCE))
-	@grep -e '^PASS' -e '^DIFF' $(VIEWS_LOGS)/compare_$*.log > $@
+	@grep -e '^PASS' -e '^DIFF' -e '^not compared' $(VIEWS_LOGS)/compare_$*.log > $@
 
 # The model written from a wrong SDC (tests/cases/views_wrong.func.sdc) must
 # fail the comparison with the flat netlist under the right one, and this

@@ -32,8 +32,8 @@ write_timing_model -library_name $library -cell_name pechora_ofdm $output.raw
 # port slacks and arrivals
 # write_timing_model leaves the derates out. The chip's derates later scale the
 # model's delay arcs as they scale the block's own paths, but not its setup and
-# hold arcs, which would then be 5% of the data and clock paths too easy (about
-# 0.15 ns at the slow corner). We add to each check arc the slack that the
+# hold arcs, which would then be 5% of the data and clock paths too easy (up to
+# 0.2 ns at the slow corner). We add to each check arc the slack that the
 # derates take from its worst path here. The writer also gives each output one
 # delay, that of its longest path, which a hold check at the chip would take for
 # the shortest; the second model holds the shortest instead, for -min analysis.
