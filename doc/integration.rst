@@ -22,8 +22,9 @@ Hand-off views
 ``make views`` writes the views into ``build/handoff/`` from the routed
 database and GDS of the flow (``6_final.odb``, ``6_final.gds``) and reads
 each one back. The target fails if a view cannot be written or read back.
-On F5 it took 4 min 43 s on 4 threads with the parasitics already
-exported.
+On F5 it took 6 min on 4 threads from an empty ``build/handoff/``,
+of which 76 s went to sign-off's extraction, and 4 min 43 s where a sign-off
+run had already exported the parasitics.
 
 .. table:: Hand-off views
 
