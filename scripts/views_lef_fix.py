@@ -1,10 +1,4 @@
-"""Antenna areas for the signal pins of the block's abstract LEF.
-
-OpenROAD's write_abstract_lef gives the pins no antenna areas, so the chip's
-antenna check would see no gate behind an input and no diode or driver on any
-pin. We sum, for each signal port, the gate and diffusion areas that the cell
-and SRAM LEFs give the pins on its net inside the block.
-"""
+"""Antenna areas and clock use for the signal pins of the block's abstract LEF."""
 
 import argparse
 import re
@@ -61,6 +55,8 @@ def main():
                 total[0] += areas[(master, pin)][0]
                 total[1] += areas[(master, pin)][1]
 
+    # write_abstract_lef gives the pins no antenna areas, so the chip's antenna
+    # check would see no gate behind an input. Each port gets the sums of its net.
     with open(arguments.lef) as file:
         lines = file.read().split("\n")
     fixed = []
