@@ -154,8 +154,9 @@ eco: finish
 
 # full sign-off
 # The flow to GDS, the sign-off command in both modes at every corner, then the
-# project's own checks on the files that sign-off exported. The target fails if
-# either fails; the own checks run even when sign-off reports a failure.
+# project's own checks on the files that sign-off exported, and the hand-off
+# views with their abstract-against-flat check. The target fails if any of them
+# fails; each runs even when one before it reports a failure.
 # SIGNOFF_ARGS passes options to the command, such as --record or -j.
 SIGNOFF_RUN = $(PROJECT_ROOT)/build/signoff/pechora_ofdm
 SIGNOFF_ARGS ?= -j 8
@@ -164,4 +165,5 @@ signoff: finish
 	cd $(PROJECT_ROOT) && status=0; \
 	signoff run signoff/pechora_ofdm.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_RUN) || status=1; \
 	$(MAKE) -k own-checks SIGNOFF_OUT=$(SIGNOFF_RUN) || status=1; \
+	$(MAKE) views views-check SIGNOFF_OUT=$(SIGNOFF_RUN) || status=1; \
 	exit $$status
