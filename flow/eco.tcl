@@ -1,15 +1,6 @@
-# ECO on the routed database
-# Run by `make eco` in the flow variant "eco", on a copy of the routed and
-# filled database of the base run (6_1_fill.odb and 6_1_fill.sdc). With
-# ECO_SPEF_DIR set, the first round reads sign-off's parasitics (one SPEF for
-# each corner); otherwise, and after every round, the routed database is
-# extracted with the kit's rules at sign-off's corner scaling. A round: fill
-# out, repair of slew, capacitance, fanout, setup and hold with unchanged cells
-# locked, legal placement, the wires of every net whose pins changed or moved
-# taken off, incremental global and detailed routing, antenna repair, fill and
-# supply connection again. Rounds repeat while misses remain, up to ECO_ROUNDS
-# (default 2). The result is the variant's 6_1_fill.odb, which the stock final
-# report and GDS steps take.
+# ECO rounds on the routed and filled database of the base run
+# The result is the variant's 6_1_fill.odb, which the stock final report and
+# GDS steps take. ECO_ROUNDS (default 2) bounds the rounds.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
@@ -36,13 +27,21 @@ proc eco_parasitics { source } {
     }
     return
   }
-  if { ![info exists ::eco_extraction_corner] } {
-    define_process_corner -ext_model_index 0 X
-    set ::eco_extraction_corner 1
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+  # The extractor rewrites every wire of the database it reads as an ordered
+  # tree: it drops the router's patch rectangles and joins off-grid SRAM and
+  # port pins with diagonal steps, which the detailed router then reads as
+  # hundreds of thousands of violations or stops on (DRT-1010). We therefore
+  # extract a copy in a session of its own and keep the routed wires intact.
+  set snapshot $::env(RESULTS_DIR)/6_0_eco_extract.odb
   set nominal $::env(RESULTS_DIR)/6_0_eco_nominal.spef
-  write_spef $nominal
+  write_db $snapshot
+  set ::env(ECO_EXTRACT_DB) $snapshot
+  set ::env(ECO_EXTRACT_SPEF) $nominal
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    $::env(PROJECT_ROOT)/scripts/eco_extract.tcl >@ stdout 2>@ stderr
+  file delete $snapshot
+
   set stream [open $nominal]
   set text [read $stream]
   close $stream
@@ -63,12 +62,12 @@ proc eco_parasitics { source } {
 # sign-off: sta::max_fanout_violation_count stops this OpenROAD with a
 # segmentation fault (signal 11 in sta::CheckFanouts::check).
 proc eco_report { label } {
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
   utl::info FLW 592 [format "%s: setup %.3f ns (TNS %.3f), hold %.3f ns, %d slew and %d capacitance violations" \
-    $label $setup [sta::total_negative_slack_cmd max] $hold $slew $cap]
+    $label $setup [sta::total_negative_slack -max] $hold $slew $cap]
   report_check_types -max_slew -max_capacitance -violators
   return [expr {$slew + $cap + ($setup < 0) + ($hold < 0)}]
 }
@@ -136,21 +135,6 @@ proc eco_round { block round } {
         }
       }
     }
-    # The router cannot read back the wires that reach SRAM pins and ports
-    # once their access points are computed again (DRT-1010, unsupported
-    # non-orthogonal wire, seen on such nets in the first trial of this
-    # stage), so those nets are routed again as well.
-    if { !$touched && [llength [$net getBTerms]] > 0 } {
-      set touched 1
-    }
-    if { !$touched } {
-      foreach iterm [$net getITerms] {
-        if { [[[$iterm getInst] getMaster] isBlock] } {
-          set touched 1
-          break
-        }
-      }
-    }
     if { $touched && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
       incr rerouted
@@ -159,7 +143,8 @@ proc eco_round { block round } {
   utl::info FLW 593 "round $round: [dict size $changed] instances new, resized or moved; $rerouted nets to route again"
   global_route -end_incremental
 
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco$round.rpt -verbose 1]
+  set drc_report $::env(REPORTS_DIR)/5_route_drc_eco$round.rpt
+  set route_args [list -output_drc $drc_report -verbose 1]
   if { [info exists ::env(OR_SEED)] } {
     lappend route_args -or_seed $::env(OR_SEED)
   }
@@ -167,6 +152,14 @@ proc eco_round { block round } {
   for { set pass 0 } { $pass < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] } { incr pass } {
     repair_antennas
     detailed_route {*}$route_args
+  }
+
+  # a round that leaves routing violations stops the stage
+  set stream [open $drc_report]
+  set violations [regexp -all {violation type:} [read $stream]]
+  close $stream
+  if { $violations > 0 } {
+    utl::error FLW 595 "round $round: $violations routing violations remain, see $drc_report"
   }
 
   filler_placement $::env(FILL_CELLS)

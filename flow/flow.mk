@@ -124,19 +124,17 @@ early: place
 		--early $(FLOW_RESULTS)/3_place.odb --out build/early/run1
 
 # ECO on the routed database
-# Not yet part of make signoff: on this OpenROAD the detailed router of the
-# ECO round first stopped on wires it read back (DRT-1010), and with those nets
-# routed again it routed every net anew over the old wires (315,975 violations
-# in its first pass), so the stage is open (README, open items).
 # A copy of the base run's routed and filled database goes into the flow
 # variant "eco", where flow/eco.tcl repairs it in rounds, each judged on a
 # fresh extraction at sign-off's corners (the first on a sign-off run's
 # parasitics when ECO_INPUT_SPEF names that run's parasitics folder), and the
-# stock final report and GDS steps follow. The step is keyed on the base
-# database, flow/eco.tcl and ECO_INPUT_SPEF, and is skipped while they match.
+# stock final report and GDS steps follow. The extraction runs in a session of
+# its own (scripts/eco_extract.tcl), because the extractor rewrites the wires
+# of the database it reads (runs/eco.rst). The step is keyed on the base
+# database, both scripts and ECO_INPUT_SPEF, and is skipped while they match.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pechora_ofdm/eco
 ECO_INPUT_SPEF ?=
-ECO_HASH = $(shell cd $(PROJECT_ROOT) && { sha256sum $(FLOW_RESULTS)/6_1_fill.odb | cut -c1-64; cat flow/eco.tcl; echo "$(ECO_INPUT_SPEF)"; } | sha256sum | cut -c1-16)
+ECO_HASH = $(shell cd $(PROJECT_ROOT) && { sha256sum $(FLOW_RESULTS)/6_1_fill.odb | cut -c1-64; cat flow/eco.tcl scripts/eco_extract.tcl; echo "$(ECO_INPUT_SPEF)"; } | sha256sum | cut -c1-16)
 
 eco: finish
 	@if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco_inputs.sha 2>/dev/null)" = "$(ECO_HASH)" ]; then \
