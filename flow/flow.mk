@@ -124,7 +124,7 @@ early: place
 		--early $(FLOW_RESULTS)/3_place.odb --out build/early/run1
 
 # ECO on the routed database
-# A copy of the base run's routed and filled database goes into the flow
+# make signoff runs it. A copy of the base run's routed and filled database goes into the flow
 # variant "eco", where flow/eco.tcl repairs it in rounds, each judged on a
 # fresh extraction at sign-off's corners (the first on a sign-off run's
 # parasitics when ECO_INPUT_SPEF names that run's parasitics folder), and the
@@ -151,17 +151,20 @@ eco: finish
 	fi
 
 # full sign-off
-# The flow to GDS, the sign-off command in both modes at every corner, then the
+# The flow to GDS and the ECO stage, the sign-off command in both modes at every corner, then the
 # project's own checks on the files that sign-off exported, and the hand-off
 # views with their abstract-against-flat check. The target fails if any of them
 # fails; each runs even when one before it reports a failure.
 # SIGNOFF_ARGS passes options to the command, such as --record or -j.
 SIGNOFF_RUN = $(PROJECT_ROOT)/build/signoff/pechora_ofdm
 SIGNOFF_ARGS ?= -j 8
+# Sign-off judges the ECO variant of the base run.
+SIGNOFF_LAYOUT = $(ECO_RESULTS)
+SIGNOFF_LAYOUT_ARG = -D layout=build/flow/results/ihp-sg13g2/pechora_ofdm/eco
 
-signoff: finish
+signoff: eco
 	cd $(PROJECT_ROOT) && status=0; \
-	signoff run signoff/pechora_ofdm.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_RUN) || status=1; \
+	signoff run signoff/pechora_ofdm.toml $(SIGNOFF_LAYOUT_ARG) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUN) || status=1; \
 	$(MAKE) -k own-checks SIGNOFF_OUT=$(SIGNOFF_RUN) || status=1; \
 	$(MAKE) views views-check SIGNOFF_OUT=$(SIGNOFF_RUN) || status=1; \
 	exit $$status

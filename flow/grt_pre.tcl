@@ -1,10 +1,14 @@
 # global routing capacity
 # The placer read a flat 0.3 (routing_layers.tcl). For routing we leave more
 # of Metal2, where the cells' pins are reached, and of Metal3 free, which keeps
-# detailed routing short, and use almost all of Metal4 and Metal5.
+# detailed routing short, and use almost all of Metal4 and Metal5. With the
+# port cells at the SRAM edges the first route of run F8 needed 11 extra
+# iterations to clear its overflow, and the incremental route after timing
+# repair failed on congestion, so Metal2 and Metal3 keep less in reserve than
+# on F4 (0.65 and 0.5 there).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 

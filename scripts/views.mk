@@ -3,8 +3,8 @@
 VIEWS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 HANDOFF = $(VIEWS_ROOT)/build/handoff
 VIEWS_LOGS = $(HANDOFF)/logs
-VIEWS_ODB = $(FLOW_RESULTS)/6_final.odb
-VIEWS_GDS = $(FLOW_RESULTS)/6_final.gds
+VIEWS_ODB = $(SIGNOFF_LAYOUT)/6_final.odb
+VIEWS_GDS = $(SIGNOFF_LAYOUT)/6_final.gds
 VIEWS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_CHECK_CORNERS = slow_1p08V_125C fast_1p32V_m40C
@@ -32,7 +32,7 @@ VIEWS_SIGNOFF ?= $(if $(VIEWS_SIGNOFF_FRESH),$(SIGNOFF_OUT),$(VIEWS_ROOT)/build/
 # the GDS again, with a new date in its header, every time its finish stage is
 # called, so the flow runs only where no GDS exists yet: the hand-off GDS must
 # be the very file that sign-off checked.
-views: $(if $(wildcard $(VIEWS_GDS)),,finish)
+views: $(if $(wildcard $(VIEWS_GDS)),,eco)
 	$(MAKE) --no-print-directory views-parasitics
 	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-files
 
@@ -43,7 +43,7 @@ views-parasitics:
 		[ $(VIEWS_SIGNOFF)/parasitics/slow_1p08V_125C.spef -nt $(VIEWS_ODB) ]; then \
 		echo "parasitics from $(VIEWS_SIGNOFF)"; \
 	else \
-		cd $(VIEWS_ROOT) && signoff run signoff/pechora_ofdm.toml --only parasitics -j 4 \
+		cd $(VIEWS_ROOT) && signoff run signoff/pechora_ofdm.toml $(SIGNOFF_LAYOUT_ARG) --only parasitics -j 4 \
 			--out $(VIEWS_SIGNOFF) > $(VIEWS_ROOT)/build/signoff-views.log 2>&1; \
 		tail -n 3 $(VIEWS_ROOT)/build/signoff-views.log; \
 		for corner in $(VIEWS_CORNERS); do \
