@@ -162,6 +162,10 @@ proc eco_round { block round } {
     utl::error FLW 595 "round $round: $violations routing violations remain, see $drc_report"
   }
 
+  # The antenna repair places its diodes without the placement padding, which
+  # only spaced cells for routing and has no use on routed wires (run F9: 8
+  # padding faults stopped the stage).
+  set_placement_padding -global -left 0 -right 0
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
