@@ -6,7 +6,9 @@
 #    clock buffer from the tree net under its old net whose arrival leads the
 #    mean register arrival by SRAM_LEAD_SLOW at the slow corner (design review
 #    R9). The SRAMs' read access then has that much more of the period.
-# 3. Setup and hold repair at both corners, and legal placement.
+# 3. A register hanging more than 200 um from its clock driver gets a buffer
+#    of its own.
+# 4. Setup and hold repair at both corners, and legal placement.
 
 # the tree as built, for restarts of this hook
 orfs_write_db $::env(RESULTS_DIR)/4_0_cts_tree.odb
@@ -191,6 +193,52 @@ for { set round 0 } { $round < 4 } { incr round } {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# far clock sinks
+# A register whose clock pin hangs straight off a tree buffer more than 200 um
+# away gets a buffer of its own beside it. The tree reached some port registers
+# of the outer bands that way, across an SRAM row, and their clock slew came to
+# 180 ps at the typical corner on run F9, over the 150 ps limit.
+set far_sinks {}
+foreach net [$::cts_block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    continue
+  }
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ne "CLK"
+         || ![string match sg13g2_*df* [[$inst getMaster] getName]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if { (abs($x - $driver_x) + abs($y - $driver_y)) / $::cts_units > 200 } {
+      lappend far_sinks [list $net $iterm $x $y]
+    }
+  }
+}
+set far_master [[ord::get_db] findMaster sg13g2_buf_4]
+set far_index 0
+foreach sink $far_sinks {
+  lassign $sink net iterm x y
+  set name "clock_far_[incr far_index]"
+  set buffer [odb::dbInst_create $::cts_block $far_master $name]
+  set output [odb::dbNet_create $::cts_block "${name}_net"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $iterm disconnect
+  $iterm connect $output
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+}
+utl::info FLW 577 "[llength $far_sinks] registers more than 200 um from their clock driver get a buffer of their own"
+detailed_placement
+estimate_parasitics -placement
 
 # timing repair with the tree and the taps in place
 repair_timing_helper

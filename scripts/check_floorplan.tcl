@@ -96,7 +96,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     dict set macros [string map {/ . \\ {}} [$inst getName]] $inst
   } elseif { ![regexp {^(input|output|fanout|wire|max_cap|max_length|split|rebuffer|load_slew|hold|clkload)\d+$} [$inst getName]]
-             && ![regexp {^(clkbuf_|delaybuf_|sram_clock_tap_|sram_antenna_|ANTENNA_|FILLER_)} [$inst getName]]
+             && ![regexp {^(clkbuf_|delaybuf_|clock_far_|sram_clock_tap_|sram_antenna_|ANTENNA_|FILLER_)} [$inst getName]]
              && ![regexp {^sg13g2_(fill|decap|antennanp)} [$master getName]] } {
     set cell_area [expr {$cell_area + $area}]
   }
