@@ -105,6 +105,16 @@ proc eco_round { block round } {
   repair_design_helper
   repair_timing_helper -setup
   repair_timing_helper -hold
+
+  # A resized cell stays locked but may have grown over its neighbour, so it
+  # moves with the new cells (run F9: eight overlaps after the first round).
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "LOCKED" && [dict exists $before inst $name]
+         && [lindex [dict get $before inst $name] 0] ne [[$inst getMaster] getName] } {
+      $inst setPlacementStatus PLACED
+    }
+  }
   detailed_placement
   foreach inst $locked {
     if { [$inst getPlacementStatus] eq "LOCKED" } {
@@ -162,9 +172,7 @@ proc eco_round { block round } {
     utl::error FLW 595 "round $round: $violations routing violations remain, see $drc_report"
   }
 
-  # The antenna repair places its diodes without the placement padding, which
-  # only spaced cells for routing and has no use on routed wires (run F9: 8
-  # padding faults stopped the stage).
+  # The placement padding only spaces cells for routing, which is done here.
   set_placement_padding -global -left 0 -right 0
   filler_placement $::env(FILL_CELLS)
   global_connect
