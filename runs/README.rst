@@ -29,4 +29,10 @@ rtl_freeze.rst declares the RTL freeze and the outline of the frozen netlist.
    F2    b85e8d3 GDS, sign-off    -0.476     n/a         +0.044   0     0     147 slew, 80 capacitance misses full_pass.rst
    F3    6f51ea3 GDS, timing only -0.172     n/a         n/a      0     0     51 slew, 12 capacitance misses  full_pass.rst
    F4    7b00043 GDS, sign-off    +0.054     0.00        +0.048   0     0     20 slew, 13 capacitance misses  full_pass.rst
+   F5    a042fec GDS, timing only +0.054     0.00        +0.048   0     0     F4 rebuilt, same figures        closure.rst
+   F6    ee85b54 global route     n/a        n/a         n/a      64    n/a   11% more wire, stopped          closure.rst
+   F7    220a932 global route     n/a        n/a         n/a      787   n/a   bands 80% full                  closure.rst
+   F8    2bbf723 global route     n/a        n/a         n/a      0     n/a   incremental route failed        closure.rst
+   F9    305f851 GDS, timing only +0.043     n/a         -0.188   0     0     3 slew, 7 capacitance misses;   closure.rst
+                                                                              ECO stopped on padding
    ===== ======= ================ ========== =========== ======== ===== ===== =============================== =====================

@@ -78,3 +78,117 @@ and legalization pushed 230 of the 1,256 diodes more than 50 um off their
 nets (p90 109 um, against 15 diodes on F5). A global route of F7's clock-tree
 database without the diodes had no overflow and 3.74 m of wire. The diodes
 now go beside their port cells.
+
+Moving the diodes beside the port cells (commit dc21458, F7's placement
+from the clock tree on) still left 729 overflows and 216 diodes more than
+50 um off their nets. The cause was the band itself: the seven rows between
+the halos of rows A and B (and of C and D) held the port cells, their hold
+buffers, the clock buffers, the tie cells of the BIST pins and the diodes.
+
+.. table:: Cell area in the outer bands, F7 after global routing (um2)
+
+   ======== ========= ====== ===== ===== ====== ===== ===========
+   band     registers ties   hold  clock diodes other utilization
+   ======== ========= ====== ===== ===== ====== ===== ===========
+   IL0      9,081     1,952  1,597 889   1,105  1,827 79%
+   OB0      8,764     2,482  3,810 1,319 430    214   82%
+   IL1      9,081     1,952  2,054 889   969    1,747 80%
+   OB1      8,892     2,489  3,193 1,223 767    258   81%
+   ======== ========= ====== ===== ===== ====== ===== ===========
+
+The hold buffers are new. A register beside the SRAM reaches its input
+pin in a few tens of picoseconds, and the SRAM's hold time at the fast
+corner then needs a buffer or two on each data input.
+
+F8: outer bands for the whole
+-----------------------------
+
+``flow/macros.tcl`` now sizes each outer band for the port cells at 30%
+rather than 55%: 13 rows, channels of 89.14 um, and a central channel of
+587.26 um at 37.4% (35.3% before). The first global route of F8 (commit
+2bbf723) had no overflow and 3.73 m of wire, but it needed 11 extra
+iterations to get there, and the incremental route after timing repair
+failed::
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The stage wrote no congestion report for the incremental route. We gave
+global routing more of Metal2 and Metal3 (reserve 0.55 and 0.4 in place of
+0.65 and 0.5) rather than look for the spot, since F8's first route had
+shown how close to capacity it ran.
+
+F9: F8's placement routed, and the ECO stage
+--------------------------------------------
+
+F9 is F8's placement taken from the clock tree on with commit 305f851. Its
+first global route had no overflow and 3.72 m of wire, the incremental
+routes after repair passed, and detailed routing ended with no violation.
+Sign-off's ``slack``, ``electrical`` and ``clocks`` checks on its layout
+read::
+
+   FAIL  electrical   13 of 19 items passed, 85 s
+         fail slew/func/slow_1p08V_125C: 3 pins over; worst _74319_/B 2.773 ns (at most 2.507), _74318_/Y 2.767 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 7 pins over; worst hold12648/X 373.7 fF (at most 300), u_interleaver.ram1_data[9]$_DFF_P_/Q 372.4 fF (at most 300)
+   FAIL  slack        33 of 39 items passed, 85 s
+         fail hold/func/slow_1p08V_125C: -0.18793 ns (at least 0), u_interleaver.g_write_half[0].g_lane[0].g_mask_group[1].mask_copy$_DFFE_PN0P_/Q to u_interleaver.u_ram0.u_macro/A_BM[6]; 22 of 11078 endpoints miss, by 1.584 ns in all
+         fail hold/func/fast_1p32V_m40C: -0.052561 ns (at least 0), u_output.dout_hold[0][86]$_DFF_P_/Q to u_output.g_write_data[1].data_copy[23]$_DFF_P_/SCD; 13 of 11078 endpoints miss, by 0.3276 ns in all
+   FAIL  clocks       14 of 16 items passed, 132 s
+         fail slew/func/typ_1p20V_25C: 180.07 ps (at most 150), u_output.dout_hold[0][31]$_DFF_P_/CLK; 1 of 5171 pins over
+   figures: period_ns=8.695 setup_slack_ns=0.042866 hold_slack_ns=-0.18795
+
+Every SRAM pin now met its slew and capacitance limits at every corner. The
+new misses come from the port registers' new place:
+
+* Hold at the SRAM inputs at the slow corner. The SRAM asks 0.97 ns of hold
+  on A_BM there, and a register beside the pin gives it its clock-to-output
+  delay and the SRAM clock lead (0.50 ns on this path) alone. The flow's
+  repair saw a longer lead on its own parasitics. The ECO stage, which
+  extracts at sign-off's corners, saw the misses (hold -0.241 ns on its
+  extraction) and added 429 hold buffers in its first round.
+* One register of the first output buffer's band hung straight off a tree
+  buffer in the central channel, 330 um away across row B, and its clock
+  pin slew came to 180 ps at the typical corner. ``flow/cts_post.tcl`` now
+  gives every register more than 200 um from its clock driver a buffer of
+  its own (104 registers on F9's tree).
+
+The ECO stage then stopped after its first round's routing, on the
+placement check after fill::
+
+   [WARNING DPL-0005] Overlap check failed (8).
+   [WARNING DPL-0011] Padding check failed (8).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The round locks every placed cell before its repair, so that only new
+cells move. A cell that the repair resized stayed locked, and eight cells
+that had grown (``sg13g2_a21oi_2``, ``sg13g2_nand2b_2``, ``sg13g2_buf_2`` and
+so on) overlapped their neighbours::
+
+   _62381_ (sg13g2_nand2_1) overlaps _59799_ (sg13g2_a21oi_2)
+   u_interleaver.ram1_data\[9\]$_DFF_P_ (sg13g2_sdfrbpq_2) overlaps hold11112 (sg13g2_buf_1)
+
+A resized cell now moves with the new ones, and the nets of every cell that
+moved are routed again.
+
+F10: the closing run from a clean checkout
+------------------------------------------
+
+F10 is ``make signoff SIGNOFF_ARGS="--record -j 8"`` in a clean checkout of
+commit 648d400 (the ECO padding change and the far-register clock buffers on
+top of F9's commit), with an empty build folder. A first start at commit
+305f851 was stopped once F9 had shown that its ECO stage would stop on the
+overlaps. The clock tree stage added its buffers as planned::
+
+   [INFO FLW-0577] 104 registers more than 200 um from their clock driver get a buffer of their own
+
+and the first global route had no overflow, but the timing repair after it
+stopped in the parasitic update of its incremental route::
+
+   [ERROR DRT-9419] Inst hold11058 not found in insts_set_
+   [WARNING EST-0165] Exception during parasitic update: DRT-9419.
+
+The stage names a hold buffer that the repair had just inserted. F9, on the
+same placement without the 104 clock buffers, passed the same step, so the
+run gives no clean cause. Skipping the repair after global routing
+(``SKIP_INCREMENTAL_REPAIR``) would pass the step but leave the slew and
+capacitance repair with routed estimates out. F10 therefore never reached
+sign-off, and no run of the current commit has.
