@@ -33,6 +33,8 @@ rtl_freeze.rst declares the RTL freeze and the outline of the frozen netlist.
    F6    ee85b54 global route     n/a        n/a         n/a      64    n/a   11% more wire, stopped          closure.rst
    F7    220a932 global route     n/a        n/a         n/a      787   n/a   bands 80% full                  closure.rst
    F8    2bbf723 global route     n/a        n/a         n/a      0     n/a   incremental route failed        closure.rst
-   F9    305f851 GDS, timing only +0.043     n/a         -0.188   0     0     3 slew, 7 capacitance misses;   closure.rst
-                                                                              ECO stopped on padding
+   F9    305f851 GDS, timing only +0.043     n/a         -0.188   0     0     3 slew, 7 capacitance misses    closure.rst
+   F9e   a23d552 ECO, sign-off    +0.296     0.00        +0.066   0     0     1 slew, 6 capacitance, 1 clock  closure.rst
+                                                                              slew miss
+   F10   648d400 global route     n/a        n/a         n/a      0     n/a   DRT-9419 in the timing repair   closure.rst
    ===== ======= ================ ========== =========== ======== ===== ===== =============================== =====================

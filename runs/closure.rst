@@ -192,3 +192,87 @@ run gives no clean cause. Skipping the repair after global routing
 (``SKIP_INCREMENTAL_REPAIR``) would pass the step but leave the slew and
 capacitance repair with routed estimates out. F10 therefore never reached
 sign-off, and no run of the current commit has.
+
+F9 after the ECO stage, signed off in full
+------------------------------------------
+
+With the overlap fix (commit a23d552) the ECO stage completed on F9's
+routed database. Its first round added 429 hold buffers and resized 449
+cells in all, its second touched 10; both rounds routed to no violation::
+
+   [INFO FLW-0592] before the ECO: setup -0.104 ns (TNS -0.387), hold -0.241 ns, 3 slew and 7 capacitance violations
+   [INFO FLW-0592] after ECO round 1: setup 0.142 ns (TNS 0.000), hold 0.048 ns, 1 slew and 5 capacitance violations
+   [INFO FLW-0592] after ECO round 2: setup 0.150 ns (TNS 0.000), hold 0.050 ns, 1 slew and 6 capacitance violations
+
+These are the stage's own extraction. The ECO ran in the clone of F8 and
+F9, whose ECO script carried two debug lines (a verbose placement check and
+a database written before fill). ``signoff run`` with ``-D layout=`` naming
+the ECO folder, ``--record`` and ``-j 12`` then gave::
+
+   FAIL  electrical   15 of 19 items passed, 98 s
+         fail slew/func/slow_1p08V_125C: 1 pins over; worst u_interleaver.u_ram0.u_macro/A_ADDR[6] 0.6222 ns (at most 0.5952)
+         fail capacitance/func/slow_1p08V_125C: 6 pins over; worst fanout13135/X 327.8 fF (at most 300), u_output.dout_hold[0][22]$_DFF_P_/Q 325.6 fF (at most 300)
+   PASS  slack        39 of 39 items passed, 101 s
+   FAIL  clocks       14 of 16 items passed, 153 s
+         fail slew/func/typ_1p20V_25C: 180.07 ps (at most 150), u_output.dout_hold[0][31]$_DFF_P_/CLK; 1 of 5171 pins over
+   PASS  lvs          10 of 10 items passed, 442 s
+   PASS  drc          3 of 3 items passed, 1453 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: bench_symbol_cycles=3.7291e+05 synth_cells=44639 die_area_um2=3.3643e+06 ... power_mw=66.081 period_ns=8.695 setup_slack_ns=0.2964 hold_slack_ns=0.066215 ...
+   SIGNOFF FAIL pechora_ofdm (not signed off): 26 passed; failed: clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``lock`` had nothing to compare in the clone, and the ``record`` check only
+wrote the clone's own copy of the figures. The project's own checks on the
+files it exported passed but for the SRAM clock lead at the fast corner::
+
+   u_output.u_ram0.u_macro                  0.989    0.243  under 0.25 ns
+   FAIL: 1 of 8 SRAM clock leads are outside the fast corner's limit
+
+The slow corner's leads were 0.618 to 0.821 ns. The clock tree stage had
+estimated 0.759 and 0.359 ns for that SRAM, so its lead fell by 0.14 and
+0.12 ns on sign-off's parasitics, as on F2.
+
+.. table:: Misses by class, slow corner unless named
+
+   ============================ ========== ============ ==============
+   class                        F4         F9           F9 with ECO
+   ============================ ========== ============ ==============
+   slew                         20         3            1
+   capacitance                  13         7            6
+   slew, typical and fast       4 and 4    0            0
+   capacitance, typical, fast   6 and 1    2 and 0      0
+   setup slack                  +0.054 ns  +0.043 ns    +0.296 ns
+   hold slack                   +0.048 ns  -0.188 ns    +0.066 ns
+   clock pin slew, typical      0          1            1
+   SRAM pins over a limit       20         0            1 (A_ADDR[6])
+   ============================ ========== ============ ==============
+
+Sign-off's path reports hold five paths for each clock. At the slow
+corner the five worst ``core_clk`` setup paths (+0.296 to +0.372 ns) start
+at ``u_interleaver.complete`` and end at the second interleaver half's
+write data copies: the write enable fans out to the 128 copies in the two
+outer bands through a buffer tree. ``fabric_clk``'s worst are the AHB read
+data outputs from the reset synchronizer (+4.782 ns). The five worst hold
+paths of ``core_clk`` (+0.113 to +0.127 ns) are data registers into the SRAM
+beside them, four on the fourth PAPR bank and one on the first interleaver
+half, which the SRAM's hold time of about 1 ns at the slow corner sets.
+
+An ECO variant whose repair estimated placement parasitics before it
+started (so that buffering could see the wire of the remaining long nets)
+was tried on the same database and was worse: its repair then judged hold
+on the estimate and added no hold buffers (after round 1: setup -0.102 ns,
+hold -0.161 ns, 3 slew and 7 capacitance violations). It was not kept.
+
+What is open
+------------
+
+* The closing run (F10) from a clean checkout has not reached sign-off.
+* The remaining capacitance misses are flip-flop and buffer outputs that
+  drive nets between an outer band and the central channel (for example
+  ``u_output.dout_hold[0][22]``, 325.6 fF), and the slew miss is an
+  interleaver address pin. The repair after global routing met them on its
+  estimate with a 15% margin.
+* The clock pin slew has a fix in the clock tree stage that no run has
+  taken through routing.
+* The SRAM clock lead of the first output buffer at the fast corner needs
+  more margin at the tree stage.
