@@ -58,6 +58,21 @@ Two causes, one in the RTL and one in the placement:
 The repair steps now aim 15% under the slew and capacitance limits, and the
 outline stays that of the RTL freeze (``DIE_AREA`` and ``CORE_AREA``).
 
+Scan port budgets
+-----------------
+
+The locked limits end with a ``*`` port entry that gives a driver and a load
+only, and ``signoff/pechora_ofdm.toml`` adds entries of its own for
+``scan_in*`` and ``scan_out*`` (3.5 ns in both modes). To see which entry
+the scan ports get, an early sign-off of F5's placement was run with a copy
+of the configuration whose ``scan_in*`` entry asked for 5.5 ns::
+
+   fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 13 more: [0, 3.5] ns as written at slow_1p08V_125C (min at most 0, max at least 5.5)
+   fail input_delay/shift: scan_in[0], scan_in[10], scan_in[11] and 13 more: [0, 3.5] ns as written at slow_1p08V_125C (min at most 0, max at least 5.5)
+
+With the configuration as it stands the same check passes, so the project's
+own entries bind and stay.
+
 F6 and F7: two placements that did not route
 --------------------------------------------
 
@@ -186,9 +201,11 @@ stopped in the parasitic update of its incremental route::
    [ERROR DRT-9419] Inst hold11058 not found in insts_set_
    [WARNING EST-0165] Exception during parasitic update: DRT-9419.
 
-The stage names a hold buffer that the repair had just inserted. F9, on the
-same placement without the 104 clock buffers, passed the same step, so the
-run gives no clean cause. Skipping the repair after global routing
+The stage names a hold buffer that the repair had just inserted. The step
+run again on F10's clock-tree database at 4 threads stopped the same way,
+on ``_75571_`` again, so the failure repeats. F9, on the same placement
+without the 104 clock buffers, passed the same step, so the buffers are the
+likely trigger, though the run gives no clean cause. Skipping the repair after global routing
 (``SKIP_INCREMENTAL_REPAIR``) would pass the step but leave the slew and
 capacitance repair with routed estimates out. F10 therefore never reached
 sign-off, and no run of the current commit has.
