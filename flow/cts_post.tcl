@@ -6,7 +6,7 @@
 #    clock buffer from the tree net under its old net whose arrival leads the
 #    mean register arrival by SRAM_LEAD_SLOW at the slow corner (design review
 #    R9). The SRAMs' read access then has that much more of the period.
-# 3. A register hanging more than 200 um from its clock driver gets a buffer
+# 3. A register hanging more than 300 um from its clock driver gets a buffer
 #    of its own.
 # 4. Setup and hold repair at both corners, and legal placement.
 
@@ -195,10 +195,12 @@ for { set round 0 } { $round < 4 } { incr round } {
 }
 
 # far clock sinks
-# A register whose clock pin hangs straight off a tree buffer more than 200 um
+# A register whose clock pin hangs straight off a tree buffer more than 300 um
 # away gets a buffer of its own beside it. The tree reached some port registers
-# of the outer bands that way, across an SRAM row, and their clock slew came to
-# 180 ps at the typical corner on run F9, over the 150 ps limit.
+# of the outer bands that way, across an SRAM row, and one clock slew came to
+# 180 ps at the typical corner on run F9 (330 um, limit 150 ps). At 200 um the
+# step added 104 buffers, and the timing repair after global routing then
+# stopped on DRT-9419 (run F10); at 300 um it added 55 and passed (run F11).
 set far_sinks {}
 foreach net [$::cts_block getNets] {
   if { [$net getSigType] ne "CLOCK" } {
@@ -216,7 +218,7 @@ foreach net [$::cts_block getNets] {
       continue
     }
     lassign [$iterm getAvgXY] ok x y
-    if { (abs($x - $driver_x) + abs($y - $driver_y)) / $::cts_units > 200 } {
+    if { (abs($x - $driver_x) + abs($y - $driver_y)) / $::cts_units > 300 } {
       lappend far_sinks [list $net $iterm $x $y]
     }
   }
@@ -236,7 +238,7 @@ foreach sink $far_sinks {
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
 }
-utl::info FLW 577 "[llength $far_sinks] registers more than 200 um from their clock driver get a buffer of their own"
+utl::info FLW 577 "[llength $far_sinks] registers more than 300 um from their clock driver get a buffer of their own"
 detailed_placement
 estimate_parasitics -placement
 

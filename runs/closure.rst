@@ -210,6 +210,20 @@ likely trigger, though the run gives no clean cause. Skipping the repair after g
 capacitance repair with routed estimates out. F10 therefore never reached
 sign-off, and no run of the current commit has.
 
+F11: the clock buffers at 300 um
+--------------------------------
+
+F11 takes F10's placement from the clock tree on, in a clone, with only the
+distance of the far-register clock buffers raised from 200 to 300 um (the
+one slow clock pin of F9 hung 330 um from its driver). The clock tree stage
+added 55 buffers in place of 104, and global routing with its repairs passed::
+
+   [INFO FLW-0577] 55 registers more than 200 um from their clock driver get a buffer of their own
+
+(the message still named 200 um in the clone; the committed stage names the
+distance it uses). The first route had no overflow, and the repair after it
+inserted 4 hold buffers. ``flow/cts_post.tcl`` now uses 300 um.
+
 F9 after the ECO stage, signed off in full
 ------------------------------------------
 
@@ -289,7 +303,7 @@ What is open
   ``u_output.dout_hold[0][22]``, 325.6 fF), and the slew miss is an
   interleaver address pin. The repair after global routing met them on its
   estimate with a 15% margin.
-* The clock pin slew has a fix in the clock tree stage that no run has
-  taken through routing.
+* The clock pin slew has a fix in the clock tree stage that run F11 took
+  through global routing only.
 * The SRAM clock lead of the first output buffer at the fast corner needs
   more margin at the tree stage.
