@@ -37,5 +37,5 @@ rtl_freeze.rst declares the RTL freeze and the outline of the frozen netlist.
    F9e   a23d552 ECO, sign-off    +0.296     0.00        +0.066   0     0     1 slew, 6 capacitance, 1 clock  closure.rst
                                                                               slew miss
    F10   648d400 global route     n/a        n/a         n/a      0     n/a   DRT-9419 in the timing repair   closure.rst
-   F11   3cea359 global route     n/a        n/a         n/a      0     n/a   clock buffers at 300 um, passed closure.rst
+   F11   3cea359 detailed route   n/a        n/a         n/a      0     0     clock buffers at 300 um         closure.rst
    ===== ======= ================ ========== =========== ======== ===== ===== =============================== =====================

@@ -222,7 +222,10 @@ added 55 buffers in place of 104, and global routing with its repairs passed::
 
 (the message still named 200 um in the clone; the committed stage names the
 distance it uses). The first route had no overflow, and the repair after it
-inserted 4 hold buffers. ``flow/cts_post.tcl`` now uses 300 um.
+inserted 4 hold buffers. Detailed routing then ended with no violation and
+no antenna fault, in 11 minutes on 8 threads. F11 went no further: its
+fill, ECO stage and sign-off were not run. ``flow/cts_post.tcl`` now uses
+300 um.
 
 F9 after the ECO stage, signed off in full
 ------------------------------------------
