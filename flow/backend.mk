@@ -12,13 +12,26 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
 # is read again with the tree in place.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
-# SRAM clock lead at the slow corner (target, least, most) and the fast corner (least), in ns
-# The requirement is 0.6 to 1.0 ns at the slow corner (R9). From the tree to
-# sign-off's parasitics on run F2 the leads moved by -0.12 ns (interleaver
-# SRAMs, 0.666 to 0.544) to +0.03 ns (PAPR banks), so the tree stage keeps
-# them within 0.75 to 0.95 ns.
-export SRAM_LEAD_SLOW = 0.8 0.75 0.95
-export SRAM_LEAD_FAST = 0.25
+# SRAM clock lead at the slow corner (target, least, most) and the fast corner
+# (least), in ns, as sign-off is expected to see them
+# The requirement is 0.6 to 1.0 ns at the slow corner and at least 0.25 ns at
+# the fast corner (R9). The tree stage estimates the leads on placement
+# parasitics, and each SRAM's lead then moves on the way to sign-off's
+# parasitics by a step that depends on where its tap sits in the tree: from
+# the tree stage of run F9 to the sign-off of F9 after the ECO stage, +0.05 ns
+# slow and +0.03 ns fast for the PAPR banks, and -0.09 to -0.15 ns slow and
+# -0.12 to -0.16 ns fast for the interleaver and output buffer SRAMs, whose
+# taps sit high in the tree. The fast lead of the first output buffer came out
+# at 0.243 ns. The tree stage therefore adds those steps (SRAM_LEAD_DRIFT,
+# pattern, slow, fast) to its estimate and keeps 0.08 ns from the slow limits
+# and 0.05 ns from the fast one.
+export SRAM_LEAD_SLOW = 0.8 0.68 0.92
+export SRAM_LEAD_FAST = 0.30
+export SRAM_LEAD_DRIFT = u_engine.* 0.05 0.03 \
+                         u_interleaver.u_ram0.* -0.09 -0.13 \
+                         u_interleaver.u_ram1.* -0.14 -0.16 \
+                         u_output.u_ram0.* -0.14 -0.12 \
+                         u_output.u_ram1.* -0.15 -0.13
 
 # repair
 export HOLD_SLACK_MARGIN = 0.05
@@ -28,6 +41,12 @@ export SETUP_SLACK_MARGIN = 0.05
 # F4 missed by up to 4% on wires that the estimate had met).
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
+# Nets longer than this, in um, get buffers in the repair after global routing
+# and in the ECO stage. On run F9 after the ECO, every capacitance miss and the
+# slew miss at sign-off's slow corner sat on a net spanning 590 to 1,230 um between
+# an outer band and the centre (or on a gate fed by one), which the repair had
+# met on its estimate; 1,049 signal nets spanned more than 500 um.
+export MAX_WIRE_LENGTH = 500
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_pre.tcl

@@ -5,7 +5,10 @@
 # 2. Each SRAM clock pin, taken off its net by cts_pre.tcl, is driven by a new
 #    clock buffer from the tree net under its old net whose arrival leads the
 #    mean register arrival by SRAM_LEAD_SLOW at the slow corner (design review
-#    R9). The SRAMs' read access then has that much more of the period.
+#    R9). The SRAMs' read access then has that much more of the period. The
+#    leads are judged as sign-off will see them: the estimate here plus the
+#    step that each SRAM's lead took from this stage to sign-off's parasitics
+#    on the last signed-off run (SRAM_LEAD_DRIFT).
 # 3. A register hanging more than 300 um from its clock driver gets a buffer
 #    of its own.
 # 4. Setup and hold repair at both corners, and legal placement.
@@ -25,6 +28,28 @@ set ::cts_block [ord::get_db_block]
 set ::cts_units [expr {double([$::cts_block getDbUnitsPerMicron])}]
 lassign $::env(SRAM_LEAD_SLOW) ::lead_target ::lead_least ::lead_most
 set ::lead_fast_least $::env(SRAM_LEAD_FAST)
+
+# expected step of an SRAM's lead from this stage to sign-off, {slow fast} in ns
+proc lead_drift { sram_name } {
+  foreach {pattern slow fast} $::env(SRAM_LEAD_DRIFT) {
+    if { [string match $pattern $sram_name] } {
+      return [list $slow $fast]
+    }
+  }
+  utl::error FLW 578 "SRAM_LEAD_DRIFT has no entry for $sram_name"
+}
+
+# the leads that sign-off is expected to see, {slow fast} in ns
+proc expected_lead { sram_name means } {
+  set arrival [pin_arrival "$sram_name/A_CLK"]
+  lassign [lead_drift $sram_name] drift_slow drift_fast
+  return [list [expr {[dict get $means slow] - [dict get $arrival slow] + $drift_slow}] \
+    [expr {[dict get $means fast] - [dict get $arrival fast] + $drift_fast}]]
+}
+
+proc lead_in_range { lead lead_fast } {
+  return [expr {$lead >= $::lead_least && $lead <= $::lead_most && $lead_fast >= $::lead_fast_least}]
+}
 
 # mean register arrival of core_clk at each corner, in ns (SRAMs left out)
 proc mean_arrival {} {
@@ -147,7 +172,7 @@ foreach entry $::sram_clock_nets {
   set sram [$::cts_block findInst $sram_name]
   lassign [[$sram findITerm A_CLK] getAvgXY] ok x y
   set choices [dict get $choices_of $sram_name]
-  set target [expr {[dict get $means slow] - $::lead_target - 0.15}]
+  set target [expr {[dict get $means slow] - ($::lead_target - [lindex [lead_drift $sram_name] 0]) - 0.15}]
   lassign [choose_tap $choices $target $x $y {}] tap slow tx ty
   set index [llength $taps]
   set buffer [odb::dbInst_create $::cts_block $master "sram_clock_tap_$index"]
@@ -169,10 +194,8 @@ for { set round 0 } { $round < 4 } { incr round } {
   set moved 0
   dict for {sram_name tap} $taps {
     lassign $tap buffer choices target x y tried
-    set arrival [pin_arrival "$sram_name/A_CLK"]
-    set lead [expr {[dict get $means slow] - [dict get $arrival slow]}]
-    set lead_fast [expr {[dict get $means fast] - [dict get $arrival fast]}]
-    if { $lead >= $::lead_least && $lead <= $::lead_most && $lead_fast >= $::lead_fast_least } {
+    lassign [expected_lead $sram_name $means] lead lead_fast
+    if { [lead_in_range $lead $lead_fast] } {
       continue
     }
     # aim the target by the error just measured
@@ -184,7 +207,7 @@ for { set round 0 } { $round < 4 } { incr round } {
     $buffer setLocation [expr {int($tx)}] [expr {int($ty)}]
     lappend tried [$tap getName]
     dict set taps $sram_name [list $buffer $choices $target $x $y $tried]
-    utl::info FLW 575 [format "%s: lead %.3f ns slow, %.3f fast; tap moves to %s" $sram_name $lead $lead_fast [$tap getName]]
+    utl::info FLW 575 [format "%s: expected lead %.3f ns slow, %.3f fast; tap moves to %s" $sram_name $lead $lead_fast [$tap getName]]
     incr moved
   }
   if { !$moved } {
@@ -253,18 +276,21 @@ set means [mean_arrival]
 set report [open $::env(REPORTS_DIR)/4_sram_clock_lead.rpt w]
 puts $report "# SRAM clock lead after the tree, placement parasitics, written by flow/cts_post.tcl"
 puts $report [format "# mean core_clk register arrival: %.3f ns slow, %.3f ns fast" [dict get $means slow] [dict get $means fast]]
-puts $report "# SRAM tap_net lead_slow_ns lead_fast_ns"
+puts $report "# lead: this stage's estimate; expected: with SRAM_LEAD_DRIFT, judged against SRAM_LEAD_SLOW and SRAM_LEAD_FAST"
+puts $report "# SRAM tap_net lead_slow_ns lead_fast_ns expected_slow_ns expected_fast_ns"
 set misses 0
 dict for {sram_name tap} $taps {
   set buffer [lindex $tap 0]
   set arrival [pin_arrival "$sram_name/A_CLK"]
   set lead [expr {[dict get $means slow] - [dict get $arrival slow]}]
   set lead_fast [expr {[dict get $means fast] - [dict get $arrival fast]}]
-  set ok [expr {$lead >= $::lead_least && $lead <= $::lead_most && $lead_fast >= $::lead_fast_least}]
+  lassign [expected_lead $sram_name $means] expected expected_fast
+  set ok [lead_in_range $expected $expected_fast]
   if { !$ok } {
     incr misses
   }
-  puts $report [format "%s %s %.3f %.3f %s" $sram_name [[[$buffer findITerm A] getNet] getName] $lead $lead_fast [expr {$ok ? "ok" : "OUT OF RANGE"}]]
+  puts $report [format "%s %s %.3f %.3f %.3f %.3f %s" $sram_name [[[$buffer findITerm A] getNet] getName] \
+    $lead $lead_fast $expected $expected_fast [expr {$ok ? "ok" : "OUT OF RANGE"}]]
 }
 close $report
 if { $misses } {

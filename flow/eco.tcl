@@ -102,7 +102,11 @@ proc eco_round { block round } {
   }
 
   global_route -start_incremental
-  repair_design_helper
+  # nets longer than MAX_WIRE_LENGTH get buffers here too, as in the repair
+  # after global routing (flow/grt_pre.tcl)
+  set design_args [list -verbose -max_wire_length $::env(MAX_WIRE_LENGTH) \
+    -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
+  repair_design {*}$design_args
   repair_timing_helper -setup
   repair_timing_helper -hold
 

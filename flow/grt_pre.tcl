@@ -24,6 +24,20 @@ set_global_routing_layer_adjustment Metal5 0.15
 set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.88E-04
 set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 2.00E-04
 
+# long nets
+# The stock repair after global routing buffers a net by slew and capacitance
+# on the global route's estimate, which fell short on the long nets between
+# the outer bands and the centre (flow/backend.mk, MAX_WIRE_LENGTH). The
+# flow's helper takes no wire length, so this stage's repair gets one.
+proc ::repair_design_helper { } {
+  puts "Perform buffer insertion and gate resizing, nets up to $::env(MAX_WIRE_LENGTH) um..."
+  set additional_args [list -verbose -max_wire_length $::env(MAX_WIRE_LENGTH)]
+  append_env_var additional_args CAP_MARGIN -cap_margin 1
+  append_env_var additional_args SLEW_MARGIN -slew_margin 1
+  append_env_var additional_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
+  log_cmd repair_design {*}$additional_args
+}
+
 # antenna diodes at the SRAMs
 # The SRAM's abstract has no antenna values, so repair_antennas cannot see the
 # gates behind its input pins, nor the length of wire that its outputs give the
