@@ -38,6 +38,24 @@ proc ::repair_design_helper { } {
   log_cmd repair_design {*}$additional_args
 }
 
+# timing repair: setup only
+# Hold is repaired at the clock tree stage on placement parasitics and in the
+# ECO stage on the extracted layout, not here. The stock hold repair on the
+# global route's parasitics stopped run F10 on DRT-9419 in its parasitic
+# update; on F11 it ran 582 s to insert 4 buffers and left -0.183 ns, which
+# the ECO took to +0.050 ns; and with the long nets buffered (run F12) it
+# legalized the placement after every pass and had done 40 passes in 25
+# minutes.
+if { [info procs ::grt_stock_repair_timing_helper] eq "" } {
+  rename ::repair_timing_helper ::grt_stock_repair_timing_helper
+}
+proc ::repair_timing_helper { args } {
+  if { [llength $args] == 0 } {
+    set args [list -setup]
+  }
+  ::grt_stock_repair_timing_helper {*}$args
+}
+
 # antenna diodes at the SRAMs
 # The SRAM's abstract has no antenna values, so repair_antennas cannot see the
 # gates behind its input pins, nor the length of wire that its outputs give the
