@@ -38,4 +38,8 @@ rtl_freeze.rst declares the RTL freeze and the outline of the frozen netlist.
                                                                               slew miss
    F10   648d400 global route     n/a        n/a         n/a      0     n/a   DRT-9419 in the timing repair   closure.rst
    F11   3cea359 detailed route   n/a        n/a         n/a      0     0     clock buffers at 300 um         closure.rst
+   F11e  ab5f161 ECO, sign-off    +0.269     0.00        +0.066   0     0     1 slew, 6 capacitance misses,   closure.rst
+                                                                              clock pins clean
+   F12   c06738e ECO, sign-off    +0.716     0.00        +0.066   0     0     no miss, preview in a clone     closure.rst
+   F13   c06738e ECO, sign-off    +0.716     0.00        +0.066   0     0     SIGNOFF PASS, release 1.0       release.rst
    ===== ======= ================ ========== =========== ======== ===== ===== =============================== =====================

@@ -268,18 +268,18 @@ estimated 0.759 and 0.359 ns for that SRAM, so its lead fell by 0.14 and
 
 .. table:: Misses by class, slow corner unless named
 
-   ============================ ========== ============ ==============
-   class                        F4         F9           F9 with ECO
-   ============================ ========== ============ ==============
-   slew                         20         3            1
-   capacitance                  13         7            6
-   slew, typical and fast       4 and 4    0            0
-   capacitance, typical, fast   6 and 1    2 and 0      0
-   setup slack                  +0.054 ns  +0.043 ns    +0.296 ns
-   hold slack                   +0.048 ns  -0.188 ns    +0.066 ns
-   clock pin slew, typical      0          1            1
-   SRAM pins over a limit       20         0            1 (A_ADDR[6])
-   ============================ ========== ============ ==============
+   ============================ ========== ============ ============== ============== ==============
+   class                        F4         F9           F9 with ECO    F11 with ECO   F13 (release)
+   ============================ ========== ============ ============== ============== ==============
+   slew                         20         3            1              1              0
+   capacitance                  13         7            6              5              0
+   slew, typical and fast       4 and 4    0            0              0              0
+   capacitance, typical, fast   6 and 1    2 and 0      0              1 and 0        0
+   setup slack                  +0.054 ns  +0.043 ns    +0.296 ns      +0.269 ns      +0.716 ns
+   hold slack                   +0.048 ns  -0.188 ns    +0.066 ns      +0.066 ns      +0.066 ns
+   clock pin slew, typical      0          1            1              0              0
+   SRAM pins over a limit       20         0            1 (A_ADDR[6])  1 (A_ADDR[6])  0
+   ============================ ========== ============ ============== ============== ==============
 
 Sign-off's path reports hold five paths for each clock. At the slow
 corner the five worst ``core_clk`` setup paths (+0.296 to +0.372 ns) start
@@ -297,16 +297,157 @@ was tried on the same database and was worse: its repair then judged hold
 on the estimate and added no hold buffers (after round 1: setup -0.102 ns,
 hold -0.161 ns, 3 slew and 7 capacitance violations). It was not kept.
 
+F11 after the ECO stage, signed off in full
+-------------------------------------------
+
+F11's routed database went on, in its clone, through fill, the ECO stage and
+``make signoff`` at commit ab5f161 (whose flow files equal F11's but for
+comments), with ``-j 6`` and without ``--record``. The ECO stage's own
+extraction gave::
+
+   [INFO FLW-0592] before the ECO: setup 0.153 ns (TNS 0.000), hold -0.251 ns, 11 slew and 6 capacitance violations
+   [INFO RSZ-0032] Inserted 537 hold buffers.
+   [INFO FLW-0593] round 1: 556 instances new, resized or moved; 411 nets to route again
+   [INFO FLW-0592] after ECO round 1: setup 0.081 ns (TNS 0.000), hold 0.050 ns, 1 slew and 5 capacitance violations
+   [INFO FLW-0593] round 2: 0 instances new, resized or moved; 0 nets to route again
+
+and sign-off::
+
+   FAIL  electrical   13 of 19 items passed, 141 s
+         fail capacitance/func/typ_1p20V_25C: 1 pins over; worst u_interleaver.ram0_data[8]$_DFF_P_/Q 301.3 fF (at most 300)
+         fail slew/func/slow_1p08V_125C: 1 pins over; worst u_interleaver.u_ram0.u_macro/A_ADDR[6] 0.6332 ns (at most 0.5952)
+         fail capacitance/func/slow_1p08V_125C: 5 pins over; worst u_interleaver.ram0_data[8]$_DFF_P_/Q 336.2 fF (at most 300), u_engine.ob_data[5]$_DFFE_PP_/Q 331.4 fF (at most 300)
+   PASS  slack        39 of 39 items passed, 142 s
+   FAIL  clocks       16 of 18 items passed, 274 s
+         fail pending/slew/func/typ_1p20V_25C: nothing fails under the pending row pechora_ofdm:clocks:slew/func/typ_1p20V_25C: remove the row
+   PASS  lvs          10 of 10 items passed, 517 s
+   PASS  drc          3 of 3 items passed, 1495 s
+   figures: ... cell_area_um2=7.9934e+05 wire_length_um=2.9718e+06 power_mw=66.091 period_ns=8.695 setup_slack_ns=0.26864 hold_slack_ns=0.065534 ...
+   SIGNOFF FAIL pechora_ofdm (not signed off): 26 passed; failed: clocks, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+(the shift mode's lines repeat the func mode's). The far-register clock
+buffers closed the clock pin slew: every clock pin is within 150 ps at the
+typical corner, the worst at 117.0 ps, and the ``clocks`` check failed only
+on its now empty pending rows. ``record`` compared the clone's figures with
+the committed ones of F4, since the run was not recorded. Every own check
+passed, the SRAM clock leads among them (0.614 to 0.824 ns slow, 0.275 to
+0.370 ns fast), and so did the hand-off views and their abstract-against-flat
+check (largest difference 5 ps).
+
+The electrical misses stayed where F9's were: flip-flop outputs at the SRAM
+edges (``ram0_data``, ``ram1_data``, ``dout_hold``) and ``ob_data`` driving
+nets to or from the central channel, and the interleaver address pin. On
+F9e's layout those nets span 590 to 1,230 um (``fanout13135``, a
+``sg13g2_buf_1``, drove gates 1,090 um apart), the address pin's
+``sg13g2_o21ai_1`` driver sits 26 um from the pin but takes one input over
+a 943 um net from a ``sg13g2_buf_8``, and 1,049 signal nets span more than
+500 um. The repair met them on its global-route estimate with 15% to spare,
+and the extraction found them up to 12% over the limit.
+
+F12: long nets buffered after global routing
+--------------------------------------------
+
+F12 is a preview of the closing run's back end, in a clone, from F10's
+placement (whose database is bit for bit the one that the closing run's own
+placement gave). It brings three changes, all in the back end:
+
+* The repair after global routing buffers every net longer than 500 um
+  (``MAX_WIRE_LENGTH``), through an own ``repair_design_helper`` in
+  ``flow/grt_pre.tcl``, since the stock helper passes no wire length.
+* The clock tree stage judges each SRAM's clock lead as sign-off is
+  expected to see it: its estimate plus the step that the lead of the same
+  SRAM took from the tree stage of F9 to F9's sign-off (``SRAM_LEAD_DRIFT``),
+  with 0.08 ns kept from the slow corner's limits and 0.05 ns from the fast
+  corner's.
+* The repair after global routing mends setup only. With the long nets
+  buffered, the stock hold repair there legalized the placement after every
+  pass and had done 40 passes in 25 minutes, where F11's had taken 582 s to
+  insert 4 buffers. Hold is repaired at the clock tree stage and, on the
+  extracted layout, in the ECO stage. The first start of F12 was stopped for
+  this, and the global route was run again from its clock tree.
+
+The tree stage moved the first interleaver SRAM's tap once and then expected
+0.717 to 0.845 ns at the slow corner and 0.326 to 0.377 ns at the fast one
+for the interleaver and output buffer SRAMs. Global routing had no overflow.
+Its repair found and buffered::
+
+   [INFO RSZ-0034] Found 208 slew violations.
+   [INFO RSZ-0036] Found 154 capacitance violations.
+   [INFO RSZ-0038] Inserted 2054 buffers in 1096 nets.
+   Took 616 seconds: repair_design -verbose -max_wire_length 500 -cap_margin 15 -slew_margin 15
+
+and left none on its own estimate (the repair's table ends with 0 nets
+remaining). Setup repair ended at +0.039 ns against its 0.05 ns margin.
+Detailed routing ended with no violation after 629 s on 8 threads. The ECO
+stage's extraction before its first round found no slew or capacitance
+violation at either corner::
+
+   [INFO FLW-0592] before the ECO: setup 0.454 ns (TNS 0.000), hold -0.193 ns, 0 slew and 0 capacitance violations
+   [INFO RSZ-0038] Inserted 277 buffers in 278 nets.
+   [INFO RSZ-0032] Inserted 477 hold buffers.
+   [INFO FLW-0593] round 1: 754 instances new, resized or moved; 572 nets to route again
+   [INFO FLW-0592] after ECO round 1: setup -0.185 ns (TNS -17.227), hold 0.044 ns, 0 slew and 0 capacitance violations
+   [INFO FLW-0593] round 2: 14 instances new, resized or moved; 15 nets to route again
+   [INFO FLW-0592] after ECO round 2: setup 0.136 ns (TNS 0.000), hold 0.049 ns, 0 slew and 0 capacitance violations
+
+The first round's repair buffered 278 more nets by length, on no parasitics
+of their new wires, and lost 0.64 ns of setup, which the second round won
+back on a fresh extraction. That first-round buffering by length is a
+weakness of the ECO stage as it stands, because it depends on the second
+round.
+
+Sign-off of F12 in the clone, with ``-j 6`` and without ``--record``, passed
+every check but ``record``, which compared its figures with F4's committed
+ones (setup +0.716 ns, hold +0.066 ns, no slew or capacitance miss at any
+corner). Every own check and the hand-off views passed too.
+
+F13: the closing run
+--------------------
+
+F13 is ``make signoff SIGNOFF_ARGS="--record -j 8"`` in one invocation, in
+the repository's own checkout at commit c06738e with an empty build folder.
+From its start it reached the end of synthesis after 3 minutes, the end of
+global routing after 30, the base GDS after 53, the ECO stage's GDS after
+71 and sign-off's verdict after 97. The own checks and the hand-off views
+ended after 106 minutes. Two earlier starts, at e770701 and 597e561, were
+stopped before global routing. The first still listed F9's misses in
+``signoff/pending``, which F11e had shown no longer failed, and the second
+still had the hold repair after global routing that F12 found too slow.
+
+Its placement, clock tree, global route and ECO stage gave the same
+databases and the same messages as F12's (``3_3_place_gp`` and the ECO's
+lines match to the digit), and sign-off gave::
+
+   PASS  electrical   19 of 19 items passed, 111 s
+   PASS  slack        39 of 39 items passed, 113 s
+   PASS  clocks       16 of 16 items passed, 171 s
+   PASS  lvs          10 of 10 items passed, 464 s
+   PASS  drc          3 of 3 items passed, 1561 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_symbol_cycles=3.7291e+05 synth_cells=44639 die_area_um2=3.3643e+06 core_area_um2=3.2847e+06 cell_area_um2=8.2957e+05 wire_length_um=2.9613e+06 power_mw=66.591 period_ns=8.695 setup_slack_ns=0.71633 hold_slack_ns=0.066225 ...
+   SIGNOFF PASS pechora_ofdm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every own check and every hand-off view check passed (``runs/release.rst``).
+The SRAM clock leads came out at 0.730 to 0.864 ns at the slow corner and
+0.334 to 0.400 ns at the fast one. The tree stage had expected 0.717 to
+0.845 and 0.326 to 0.377 ns for the interleaver and output buffer SRAMs, so
+the drift table held within 0.05 ns. The worst clock pin slew at the
+typical corner is 116.8 ps.
+
+Setup gained 0.45 ns over F11e. The worst setup paths at the slow corner
+now run inside the PAPR engine's peak lane (``e2_im[12]`` to ``cross_im[14]``,
++0.716 ns) and from ``u_interleaver.complete`` to the second interleaver
+half's write data copies (+0.744 ns). The worst hold paths at the fast
+corner are PAPR bank data registers into the SRAM beside them (+0.066 to
++0.068 ns), which the SRAM's hold time sets, as on F9e.
+
 What is open
 ------------
 
-* The closing run (F10) from a clean checkout has not reached sign-off.
-* The remaining capacitance misses are flip-flop and buffer outputs that
-  drive nets between an outer band and the central channel (for example
-  ``u_output.dout_hold[0][22]``, 325.6 fF), and the slew miss is an
-  interleaver address pin. The repair after global routing met them on its
-  estimate with a 15% margin.
-* The clock pin slew has a fix in the clock tree stage that run F11 took
-  through global routing only.
-* The SRAM clock lead of the first output buffer at the fast corner needs
-  more margin at the tree stage.
+* The ECO stage's first round buffers nets by length with no parasitics for
+  their new wires. On F12 and F13 that cost 0.64 ns of setup, which the
+  second round's repair on a fresh extraction won back. A run whose second
+  round could not do so would end the stage with a setup miss.
+* Sign-off's DRC did not check metal density, and the block has no metal
+  fill. The SRAMs are black boxes to DRC and LVS.

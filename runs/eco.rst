@@ -160,3 +160,25 @@ and output nets of the open electrical item, which the ECO's buffering does
 not reach. Each round's detailed routing still takes about 5.5 minutes on 4
 threads however small the change, because the router reads the whole block
 and sweeps it once in each pass.
+
+On the closing run
+------------------
+
+Runs F9e, F11e and F13 took the stage through sign-off (``closure.rst``).
+On F13 its extraction before the first round found no slew or capacitance
+violation, since the repair after global routing now buffers the long nets,
+and hold at -0.193 ns. The first round added 477 hold buffers, and its
+repair also buffered 278 nets by length (``MAX_WIRE_LENGTH``) on no
+parasitics for their new wires. Setup fell from +0.454 to -0.185 ns on the
+fresh extraction, and the second round's repair brought it back::
+
+   [INFO FLW-0592] after ECO round 1: setup -0.185 ns (TNS -17.227), hold 0.044 ns, 0 slew and 0 capacitance violations
+   [INFO FLW-0592] after ECO round 2: setup 0.136 ns (TNS 0.000), hold 0.049 ns, 0 slew and 0 capacitance violations
+
+Sign-off then read +0.716 ns of setup and +0.066 ns of hold on the same
+layout. The stage's own extraction reads setup lower than sign-off does
+(+0.136 against +0.716 ns on F13, +0.081 against +0.269 ns on F11e), which
+errs on the safe side, and the difference was not traced. The stage therefore depends on its second round when the first
+buffers by length, which stays a weakness: the length rule in the ECO's
+repair should either see estimated parasitics for the new wires or be left
+to the repair after global routing alone.
