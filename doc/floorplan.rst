@@ -169,14 +169,21 @@ root. The SRAMs are clocked ahead of their registers (design review R9):
 2. ``flow/cts_post.tcl`` reads the SDC again with the tree in place, so
    that the port budgets follow the tree, and drives each SRAM clock pin
    from a new sg13g2_buf_16 on the net of that SRAM's old clock tree whose
-   arrival is nearest 0.8 ns ahead of the mean core_clk register arrival at
-   the slow corner, with a small weight on distance. A tap whose lead falls
-   outside 0.75 to 0.95 ns at the slow corner, or under 0.25 ns at the fast
-   corner, moves to the next net. The requirement is 0.6 to 1.0 ns; the
-   narrower window leaves room for the drift from the tree's estimate to
-   sign-off's parasitics, which was -0.12 to +0.03 ns on run F2. The engine banks stay behind the engine's
-   clock gate.
-3. Setup and hold are then repaired at both corners, with 0.05 ns of margin,
+   arrival gives the lead nearest 0.8 ns at the slow corner, with a small
+   weight on distance. Each lead is judged as sign-off is expected to see
+   it: the tree's estimate plus the step that the same SRAM's lead took
+   from the tree stage to sign-off on run F9 (``SRAM_LEAD_DRIFT``, +0.05 ns
+   for the PAPR banks and -0.09 to -0.15 ns for the others, whose taps sit
+   high in the tree). A tap whose expected lead falls outside 0.68 to
+   0.92 ns at the slow corner, or under 0.30 ns at the fast corner, moves to
+   the next net. The requirement is 0.6 to 1.0 ns and 0.25 ns. On run F13
+   the expected leads of the interleaver and output buffer SRAMs were within
+   0.05 ns of sign-off's. The engine banks stay behind the engine's clock
+   gate.
+3. Registers more than 300 um from their clock driver get an sg13g2_buf_4
+   of their own, since the tree reached some band port registers straight
+   across an SRAM row.
+4. Setup and hold are then repaired at both corners, with 0.05 ns of margin,
    and the hook writes the leads to ``4_sram_clock_lead.rpt``.
 
 ``scripts/sram_clock_lead.tcl`` reports the lead of each SRAM, and the
@@ -189,7 +196,7 @@ Routing and finishing
 
 Signals route on Metal2 to Metal5 (Metal1 carries the cells' pins and
 rails). The placer reads a flat capacity reduction of 0.3; global routing
-(``flow/grt_pre.tcl``) leaves 65% of Metal2 and 50% of Metal3 free, where
+(``flow/grt_pre.tcl``) leaves 55% of Metal2 and 40% of Metal3 free, where
 the pins are reached, and 15% of Metal4 and Metal5.
 
 The repair after global routing estimates wire capacitance per layer. On
@@ -197,7 +204,12 @@ Metal5, where the long nets to the SRAM rows run, the platform's figure is
 0.086 fF/um, while sign-off's slow-corner extraction gave 0.200 fF/um on the
 routed run L2 (``scripts/rc_calibration.py``, runs/full_pass.rst);
 ``flow/grt_pre.tcl`` sets 0.200 on Metal5 and 0.188 on Metal3 for that
-repair.
+repair. The repair aims 15% under the slew and capacitance limits and
+buffers every net longer than 500 um (``MAX_WIRE_LENGTH``), since the nets
+between the outer bands and the centre met their limits on the estimate and
+missed them by up to 12% at sign-off (run F11e). On run F13 it buffered
+1,096 nets with 2,054 buffers. It repairs setup only. Hold is repaired at
+the clock tree stage and in the ECO stage, on the extracted layout.
 
 The SRAM's abstract has no antenna values, so ``repair_antennas`` cannot
 see the gates behind its inputs, nor the wire that its outputs bring to the

@@ -3,18 +3,21 @@ Pechora-OFDM integration notes
 
 ``pechora_ofdm`` is handed to the chip as a hard block of 2,166.20 x
 1,553.08 um with its origin at the lower left corner; the pin sides below
-hold for R0. It holds 49,189 functional cells and eight
+hold for R0. It holds 52,045 functional cells and eight
 RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs, uses
 Metal1 to Metal5 for signals and TopMetal1 for its supply straps, and leaves
 TopMetal2 to the chip. This note gives what the chip needs to place, feed,
 clock, constrain and test it.
 
-Every figure below comes from run F5 (commit a042fec, the base run of
-``make signoff``), whose layout gives the same sign-off figures as F4
-(runs/full_pass.rst). The sign-off figures are from a run of sign-off's
-parasitics, slack, clocks, power and IR checks on F5's layout; the rest were
-measured on F5's routed database, its hand-off views and sign-off's
-parasitics by the scripts named with them.
+Every figure below comes from run F13 unless it is marked as run F5's.
+F13 is the closing and release run. It ran ``make signoff
+SIGNOFF_ARGS="--record -j 8"`` in one invocation from a clean checkout of
+commit c06738e, which is release 1.0. That invocation built the block
+through the flow and its ECO stage and ran ``signoff run``, the own checks,
+``make views`` and ``make views-check``. Sign-off passed, and so did every
+own check and view check. The sign-off figures are from that run. The
+rest were measured on F13's routed database, its hand-off views and
+sign-off's parasitics by the scripts named with them.
 
 Hand-off views
 --------------
@@ -22,11 +25,12 @@ Hand-off views
 ``make views`` writes the views into ``build/handoff/`` from the routed
 database and GDS of the flow (``6_final.odb``, ``6_final.gds``) and reads
 each one back. The target fails if a view cannot be written or read back.
-On F5 it took 6 min on 4 threads from an empty ``build/handoff/``,
+On run F5 it took 6 min on 4 threads from an empty ``build/handoff/``,
 of which 76 s went to sign-off's extraction, and 4 min 43 s where a sign-off
-run had already exported the parasitics.
+run had already exported the parasitics. These times are F5's, because
+the F13 log does not time ``make views``.
 
-.. table:: Hand-off views
+.. table:: Hand-off views (run F13)
 
    ============================================ =================================================== ========================================
    file                                         content                                             read back
@@ -37,7 +41,7 @@ run had already exported the parasitics.
    ``pechora_ofdm.lef``                         abstract: size, pins on their layers, supply        OpenROAD with the kit's technology LEF,
                                                 straps as pins, obstructions, antenna areas         against the database's pins
    ``pechora_ofdm.v``                           final netlist without fill and antenna diodes       OpenSTA: link, SDC, report_checks
-   ``pechora_ofdm_physical.v``                  final netlist with every cell (153,685)             OpenSTA: link, SDC, SPEF, report_checks
+   ``pechora_ofdm_physical.v``                  final netlist with every cell (151,383)             OpenSTA: link, SDC, SPEF, report_checks
    ``pechora_ofdm_CORNER.spef``                 sign-off's extraction at the slow, typical and      every driver with a load annotated
                                                 fast corners
    ``pechora_ofdm.func.sdc``,                   the mode's constraints without                      read with each netlist
@@ -62,22 +66,22 @@ edges. The west and east pins lie within the span of the central channel,
 between the keep-outs of the PAPR bank rows, and the clock, reset and scan
 pins near the middle of their edges.
 
-.. table:: Pins (run F5, y or x of the pin centres in um)
+.. table:: Pins (run F13, y or x of the pin centres in um)
 
    ============ ================================================= ===== ====== ====================== =======================
    interface    ports                                             side  layer  span (um)              budget, clock
    ============ ================================================= ===== ====== ====================== =======================
-   encoder      ``enc_valid``, ``enc_ready``, ``enc_data[15:0]``, west  Metal3 y 699.30 to 760.62     3.5 ns in and out,
+   encoder      ``enc_valid``, ``enc_ready``, ``enc_data[15:0]``, west  Metal3 y 753.90 to 837.90     3.5 ns in and out,
                 ``enc_layer``, ``enc_first``                                                          ``core_clk``
-   AHB-Lite     ``fabric_clk``, ``fabric_rst_n``, ``ahb_hsel``,   west  Metal3 y 480.90 to 1,073.10   10 ns in and out,
+   AHB-Lite     ``fabric_clk``, ``fabric_rst_n``, ``ahb_hsel``,   west  Metal3 y 503.58 to 1,050.42   10 ns in and out,
                 ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,                                             ``fabric_clk``
                 ``ahb_hwrite``, ``ahb_hsize[2:0]``,
                 ``ahb_hwdata[31:0]``, ``ahb_hready``,
                 ``ahb_hreadyout``, ``ahb_hresp``,
                 ``ahb_hrdata[31:0]``
-   up-converter ``iq_valid``, ``iq_ready``, ``iq_data[31:0]``     east  Metal3 y 525.42 to 663.18     3.9 ns in and out,
+   up-converter ``iq_valid``, ``iq_ready``, ``iq_data[31:0]``     east  Metal3 y 524.58 to 672.42     3.9 ns in and out,
                                                                                                       ``core_clk``
-   timing block ``sym_strobe``                                    east  Metal3 y 690.90               3.5 ns in, ``core_clk``
+   timing block ``sym_strobe``                                    east  Metal3 y 735.42               3.5 ns in, ``core_clk``
    core clock   ``core_clk``, ``core_rst_n``                      north Metal2 x 1,063.20 to 1,102.56
    scan         ``scan_en``, ``test_mode``, ``scan_in[15:0]``,    south Metal2 x 1,023.84 to 1,142.88 3.5 ns in and out
                 ``scan_out[15:0]``                                                                    (scan data)
@@ -88,12 +92,13 @@ resets and modes) with minimum delays of 0 ns. They count from the mean
 clock arrival at the block's registers, as sign-off measures them, and not
 from the clock edge at the block's clock pin. Seen from the pin, the block
 takes the mean insertion delay (table below) on top: at the slow corner an
-encoder input must arrive within 2.548 + 3.5 = 6.048 ns of the ``core_clk``
-edge at the block's pin and may change 2.548 ns after it. Sign-off timed
+encoder input must arrive within 2.772 + 3.5 = 6.272 ns of the ``core_clk``
+edge at the block's pin and may change 2.772 ns after it. Sign-off timed
 each input driven by an sg13g2_buf_4 and each output with 20 fF, and a
 weaker driver or a larger load takes its difference from the budget. The
 outputs are driven by sg13g2_buf_1, so a long chip route needs a buffer near
-the pin.
+the pin. The one exception is ``scan_out[14]``, which is driven by an
+sg13g2_buf_8.
 
 Nine read data bits (``ahb_hrdata[20, 21, 23, 24, 25, 26, 27, 29, 31]``)
 are tied low by tie cells, and ``ahb_htrans[0]`` is not read.
@@ -109,22 +114,22 @@ block's pin and already include the block's 5% OCV share, which OpenSTA's
 chip's own ``set_timing_derate`` must apply to the block's instance as to
 any cell. The ``_min`` model holds the shortest delay from each clock to each
 output, because ``write_timing_model`` writes only the longest, which would
-make hold at the chip optimistic, by up to 3.1 ns at ``ahb_hrdata[16]`` at
+make hold at the chip optimistic, by up to 3.3 ns at ``ahb_hrdata[18]`` at
 the slow corner.
 
 ``make views-check`` times every port through the models and through the
 flat netlist with its SPEF, with the hand-off SDC, at the slow and fast
 corners in both modes, and fails on a difference over 20 ps.
 
-.. table:: Models against the flat netlist (run F5, ``make views-check``)
+.. table:: Models against the flat netlist (run F13, ``make views-check``)
 
    ====== ================ ============== ===================
    mode   corner           port slacks    largest difference
    ====== ================ ============== ===================
    func   slow_1p08V_125C  294            0.002 ns
-   func   fast_1p32V_m40C  294            0.002 ns
-   shift  slow_1p08V_125C  64             0.002 ns
-   shift  fast_1p32V_m40C  64             0.002 ns
+   func   fast_1p32V_m40C  294            0.001 ns
+   shift  slow_1p08V_125C  64             0.003 ns
+   shift  fast_1p32V_m40C  64             0.003 ns
    ====== ================ ============== ===================
 
 The model cannot hold a port that the block constrains only by a bound
@@ -137,45 +142,55 @@ register, with no hold check) and judge it on the netlist.
 
 A model written from the wrong SDC is caught: ``make views-check-bad``
 writes one from ``tests/cases/views_wrong.func.sdc``, which keeps
-``set_driving_cell``, and 293 of the 294 port slacks at the slow corner then
-differ by 0.08 to 0.27 ns. A different input delay or clock period in the
-SDC changes no arc, since ``write_timing_model`` drops the port delays and
-the periods.
+``set_driving_cell``. On the views of run F13, 293 of the 294 port slacks
+at the slow corner then differed by 0.06 to 0.30 ns.
+A different input delay or clock period in the SDC changes no arc, since
+``write_timing_model`` drops the port delays and the periods.
+
+Note that the flat netlist timed in OpenSTA with the hand-off SDC and SPEF
+reads less setup slack inside the block than sign-off. On run F13 its worst
+path at the slow corner is sign-off's worst (``e2_im[12]`` to
+``cross_im[14]`` in the PAPR engine's peak lane) at +0.431 ns, against
++0.716 ns at sign-off, because its capturing clock behind the engine's
+clock gate arrives about 0.28 ns earlier. The cause has not been traced.
+The models and the flat netlist agree with each other (the table above),
+but neither is compared with sign-off, so flat timing at the chip should
+allow for about 0.3 ns less margin on internal paths.
 
 Clocks
 ------
 
 ``core_clk`` enters at the north edge and drives two sg13g2_buf_16,
-0.146 pF at the slow corner.
+0.160 pF at the slow corner.
 ``fabric_clk`` enters at the west edge and drives one sg13g2_buf_16,
-0.053 pF. The two clocks are asynchronous, and every crossing inside the
+0.057 pF. The two clocks are asynchronous, and every crossing inside the
 block is a two-flop synchronizer or data held under a handshake. The chip
 must not time paths between them through the block, and it must not merge
 them into one clock.
 
-.. table:: Insertion delay and skew from the clock pin to the registers (run F5)
+.. table:: Insertion delay and skew from the clock pin to the registers (run F13)
 
    ============== ================= ================ ============== ===========
    clock          corner            mean (ns)        range (ns)     skew (ns)
    ============== ================= ================ ============== ===========
-   ``core_clk``   slow_1p08V_125C   2.548            2.384 to 2.669 0.285
-   ``core_clk``   typ_1p20V_25C     1.633
-   ``core_clk``   fast_1p32V_m40C   1.126            1.037 to 1.197 0.160
-   ``fabric_clk`` slow_1p08V_125C   0.528            0.518 to 0.537 0.019
-   ``fabric_clk`` typ_1p20V_25C     0.332
-   ``fabric_clk`` fast_1p32V_m40C   0.222            0.215 to 0.227 0.012
+   ``core_clk``   slow_1p08V_125C   2.772            2.562 to 3.153 0.591
+   ``core_clk``   typ_1p20V_25C     1.775
+   ``core_clk``   fast_1p32V_m40C   1.225            1.110 to 1.462 0.352
+   ``fabric_clk`` slow_1p08V_125C   0.537            0.526 to 0.548 0.022
+   ``fabric_clk`` typ_1p20V_25C     0.338
+   ``fabric_clk`` fast_1p32V_m40C   0.224            0.213 to 0.232 0.018
    ============== ================= ================ ============== ===========
 
 The means are sign-off's (``clocks``); the ranges and skews are from
 ``scripts/sram_clock_lead.tcl`` on sign-off's parasitics, which measures the
-slow and fast corners only. The registers at the ports lie within 0.112 ns
-of the mean at the slow corner, 0.066 ns at the typical and 0.050 ns at the
+slow and fast corners only. The registers at the ports lie within 0.273 ns
+of the mean at the slow corner, 0.218 ns at the typical and 0.191 ns at the
 fast one (sign-off, ``port_skew``). The tree's largest clock-pin slew at the
-typical corner is 100 ps.
+typical corner is 117 ps.
 
 The SRAM clock pins are clocked ahead of the registers, from taps on the
-tree (design review R9). The lead is 0.739 to 0.904 ns at the slow corner
-(limit 0.6 to 1.0) and 0.309 to 0.394 ns at the fast corner (at least 0.25),
+tree (design review R9). The lead is 0.730 to 0.864 ns at the slow corner
+(limit 0.6 to 1.0) and 0.334 to 0.400 ns at the fast corner (at least 0.25),
 from the same script. It is the block's own matter and needs nothing from
 the chip.
 
@@ -187,7 +202,7 @@ two-stage ``reset_sync`` in their own clock domain, so the chip can drive
 them from any source. A reset ends two rising edges of its clock after the
 pin rises. ``test_mode`` takes the resets straight from their pins.
 
-.. table:: Resets alone (Pechora-OFDM specification, clocks, resets and modes)
+.. table:: Resets alone (Pechora-OFDM specification, clocks, resets and modes, as built in run F13)
 
    ================ ======================================================= =========================================
    reset            what it does                                            what stays
@@ -201,9 +216,9 @@ pin rises. ``test_mode`` takes the resets straight from their pins.
    ================ ======================================================= =========================================
 
 The block's SDC bounds each reset from its pin to the first register by one
-core period and checks no removal. ``core_rst_n`` carries 0.226 pF and
-``test_mode`` 0.290 pF at the slow corner, both with antenna diodes inside
-(below).
+core period and checks no removal. ``core_rst_n`` carries 0.052 pF and
+``test_mode`` 0.226 pF at the slow corner. Neither has antenna diodes inside
+the block.
 
 Scan
 ----
@@ -216,12 +231,12 @@ flip-flop and ``scan_en``, so it is low in functional use. In the shift mode
 both clocks run at 25 MHz, and the scan data ports have 3.5 ns in and out
 against the clock of their chain.
 
-.. table:: Scan chains (run F5, ``scripts/scan_shift.py`` on the hand-off netlist)
+.. table:: Scan chains (run F13, ``scripts/scan_shift.py`` on the hand-off netlist)
 
    ========== ============== ====================== ================================
    chains     clock          flip-flops             ports
    ========== ============== ====================== ================================
-   0 to 14    ``core_clk``   319 or 320 each        ``scan_in[14:0]``, ``scan_out[14:0]``
+   0 to 14    ``core_clk``   333 or 334 each        ``scan_in[14:0]``, ``scan_out[14:0]``
    15         ``fabric_clk`` 169                    ``scan_in[15]``, ``scan_out[15]``
    ========== ============== ====================== ================================
 
@@ -244,15 +259,15 @@ which run horizontally over the whole block, and by dropping TopVia2 at
 every crossing with a strap of the same net. The block's abstract leaves
 TopMetal2 and TopVia2 free for that.
 
-.. table:: Static IR drop (run F5, sign-off ``ir``, typical corner, workload run at 66.4 mW)
+.. table:: Static IR drop (run F13, sign-off ``ir``, typical corner, workload run at 66.6 mW)
 
    ====== ================== =============================================== ==============================
    rail   drop               worst place                                     share of the 3% rail budget
    ====== ================== =============================================== ==============================
-   VSS    0.101% (1.22 mV)   clock buffer of ``u_engine.engine_clk`` at      3.4%, which leaves 2.90% to
-                             (1,336.08, 1,114.71)                            the chip
-   VDD    0.094% (1.13 mV)   SRAM clock tap at (1,517.04, 687.45)            3.1%, which leaves 2.91% to
-                                                                             the chip
+   VSS    0.096% (1.15 mV)   buffer of the ``scan_en`` tree at               3.2%, which leaves 2.90% to
+                             (1,871.22, 525.73)                              the chip
+   VDD    0.115% (1.37 mV)   clock buffer of ``core_clk`` at                 3.8%, which leaves 2.89% to
+                             (1,855.92, 522.15)                              the chip
    ====== ================== =============================================== ==============================
 
 Note that these drops assume ideal supplies along every TopMetal1 pin shape
@@ -261,11 +276,11 @@ over its 28 pin shapes on TopMetal1"). The plan fed the grid only where the
 chip's TopMetal2 straps, one every 100 um, cross the block's straps, but
 ``signoff/pechora_ofdm.toml`` lists no such sources, so the drop with the
 chip's feed pattern has not been measured. The block's drop will be higher
-than 0.1% once the current flows along the straps to the crossings; the
+than 0.12% once the current flows along the straps to the crossings; the
 chip should count the block's share from its own analysis with the block's
-layout until the block is run with those feed points. On F4, whose layout is
-the same, every grid segment and via was within the technology LEF's DC
-limit (``own-check-current``, worst Metal1 at 22.8%).
+layout until the block is run with those feed points. On F13 every grid
+segment and via was within the technology LEF's DC limit
+(``own-check-current``, worst Metal1 at 23.2%).
 
 Keep-outs and obstructions
 --------------------------
@@ -276,7 +291,7 @@ TopMetal2. The block's own keep-outs (the 20 um halos around its SRAMs) are
 inside its outline and need nothing from the chip. The block asks for no
 halo outside its die, but every signal pin sits on the die edge, so the chip
 must leave room to reach them: 108 Metal3 pins on the west edge over about
-590 um and 35 on the east edge over about 170 um.
+550 um and 35 on the east edge over about 210 um.
 
 Antennas
 --------
@@ -287,10 +302,10 @@ cells on its net inside the block present (``ANTENNAGATEAREA`` and
 ``scripts/views_lef_fix.py``), so that the chip's antenna check sees the
 gates behind the block's inputs. Most inputs reach a single sg13g2_buf_1
 input (0.18 um2 of gate), which a long chip wire on any layer can break.
-Only three inputs carry antenna diodes inside the block, placed by the
-flow's antenna repair: ``core_rst_n`` (2), ``sym_strobe`` (1) and
-``test_mode`` (9). The chip should place an sg13g2_antennanp beside each of
-the block's other inputs, or keep its wires to them short. The partial
+Only one input carries an antenna diode inside the block (``scan_in[7]``),
+placed by the flow's antenna repair. The chip should place an
+sg13g2_antennanp beside each of the block's other inputs, or keep its wires
+to them short. The partial
 metal area of the block's own wire from the pin to the gate is not in the
 abstract.
 
@@ -301,18 +316,18 @@ The block has no metal or active fill: its rows are filled with
 sg13g2_fill cells only, and sign-off's DRC ran without the density rules.
 Its GDS is far under the kit's minimum densities on every metal:
 
-.. table:: Density of the block's GDS (run F5, ``scripts/views_density.py``, 800 um windows at a 400 um step)
+.. table:: Density of the block's GDS (run F13, ``scripts/views_density.py``, 800 um windows at a 400 um step)
 
    =========== ========== ============== ===============================
    layer       over die   windows        kit rule, global (window)
    =========== ========== ============== ===============================
-   Activ       31.5%      30.5 to 36.1%  35 to 55% (25 to 65%)
-   GatPoly     21.8%      19.5 to 24.5%  at least 15%
-   Metal1      27.5%      24.2 to 30.5%  35 to 60% (25 to 75%)
-   Metal2      17.9%      10.8 to 22.1%  35 to 60% (25 to 75%)
-   Metal3      21.3%      14.2 to 26.2%  35 to 60% (25 to 75%)
-   Metal4      20.3%      10.2 to 25.3%  35 to 60% (25 to 75%)
-   Metal5      13.4%      9.5 to 16.2%   35 to 60% (25 to 75%)
+   Activ       31.8%      31.1 to 36.6%  35 to 55% (25 to 65%)
+   GatPoly     21.5%      18.9 to 24.2%  at least 15%
+   Metal1      28.0%      24.9 to 31.4%  35 to 60% (25 to 75%)
+   Metal2      18.6%      12.0 to 23.1%  35 to 60% (25 to 75%)
+   Metal3      22.8%      16.4 to 27.8%  35 to 60% (25 to 75%)
+   Metal4      19.9%      10.7 to 24.8%  35 to 60% (25 to 75%)
+   Metal5      12.0%      7.2 to 15.8%   35 to 60% (25 to 75%)
    TopMetal1   5.7%       5.7 to 6.0%    25 to 70%
    TopMetal2   0.0%       0.0%           25 to 70%
    =========== ========== ============== ===============================
@@ -322,8 +337,8 @@ Metal5, TopMetal1 and TopMetal2, and it must run on the merged GDS: a fill
 tool that reads the abstract sees the whole die obstructed and leaves it
 empty, which fails the window rules over 3.4 mm2. Fill over the block adds
 capacitance to its nets that none of the hand-off views contains. The
-block's setup slack is +0.054 ns at the slow corner and its hold slack
-+0.048 ns at the fast corner (sign-off), so after fill the chip must extract
+block's setup slack is +0.716 ns at the slow corner and its hold slack
++0.066 ns at the fast corner (sign-off), so after fill the chip must extract
 the block's area again and time it flat with its netlist, or keep the fill
 at the spacing the chip's extraction shows to be harmless.
 
@@ -339,7 +354,3 @@ What sign-off did not check
   check covers the block's own wires.
 * The chip's timing: the block is signed off with its own port budgets and a
   driver and load of its own at each port.
-* Slew and capacitance at 20 pins (slew) and 13 (capacitance) at the slow
-  corner, nearly all at ``u_interleaver.u_ram1``, stand open on the pending
-  list with F4's figures (README, open items). They are inside the block and
-  do not change its ports, but the block is not signed off.
