@@ -23,7 +23,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/handoff/`` from the routed
-database and GDS of the flow (``6_final.odb``, ``6_final.gds``) and reads
+database and GDS that sign-off judged, those of the ECO stage
+(``6_final.odb`` and ``6_final.gds`` of the flow variant ``eco``), and reads
 each one back. The target fails if a view cannot be written or read back.
 On run F5 it took 6 min on 4 threads from an empty ``build/handoff/``,
 of which 76 s went to sign-off's extraction, and 4 min 43 s where a sign-off
