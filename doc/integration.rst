@@ -46,7 +46,8 @@ the F13 log does not time ``make views``.
    ``pechora_ofdm_CORNER.spef``                 sign-off's extraction at the slow, typical and      every driver with a load annotated
                                                 fast corners
    ``pechora_ofdm.func.sdc``,                   the mode's constraints without                      read with each netlist
-   ``pechora_ofdm.shift.sdc``                   ``set_driving_cell``
+   ``pechora_ofdm.shift.sdc``                   ``set_driving_cell``, with the port delays'
+                                                reference pins written out (below)
    ``pechora_ofdm_MODE_CORNER.lib``             Liberty model for setup, both modes, three corners  OpenSTA: pins against the netlist, arcs
    ``pechora_ofdm_MODE_CORNER_min.lib``         Liberty model for hold (``read_liberty -min``)      as above
    ``pechora_ofdm.approved.rpt``                every master of the routed netlist on the approved  ``scripts/check_approved.tcl``
@@ -56,7 +57,33 @@ the F13 log does not time ``make views``.
 
 The SPEF files are the ones that sign-off extracts (``parasitics/`` of its
 run), so the models carry the parasitics that the block was signed off
-with.
+with. The models and the read-backs also take the Liberty that sign-off
+reads (below, timing with the netlist).
+
+Constraints
+-----------
+
+The hand-off SDC files hold the block's own constraints of each mode as
+``signoff`` read them, less ``set_driving_cell``, and read without the
+sign-off command. The block's port budgets count from the mean clock
+arrival at its registers, which the project's SDC finds through a helper of
+the sign-off installation. ``scripts/views_sdc_reference.tcl`` asks that
+helper, one corner a session on the routed database and sign-off's SPEF, as
+sign-off does, which register clock pin lies nearest the mean, and
+``scripts/views_sdc.tcl`` writes that pin for each clock and corner into the
+file as a table, in place of the helper's calls. A session that reads a
+hand-off SDC must first set the corner of its Liberty and SPEF::
+
+   set ::pechora_ofdm_corner slow_1p08V_125C   ;# or typ_1p20V_25C, fast_1p32V_m40C
+   read_sdc pechora_ofdm.func.sdc
+   set_propagated_clock [all_clocks]
+
+It stops with an error naming the corners when the variable is not set. A
+session that writes a timing model sets ``::pechora_ofdm_ideal_clocks`` to 1
+instead, and the port delays then count from the clock edge at the port. The
+generator fails when a line outside a comment still calls the helper or
+reads a file; ``make views-check-bad`` shows it failing on
+``tests/cases/views_sdc_unresolved.sdc`` appended to the functional SDC.
 
 Pins
 ----
@@ -148,15 +175,43 @@ at the slow corner then differed by 0.06 to 0.30 ns.
 A different input delay or clock period in the SDC changes no arc, since
 ``write_timing_model`` drops the port delays and the periods.
 
-Note that the flat netlist timed in OpenSTA with the hand-off SDC and SPEF
-reads less setup slack inside the block than sign-off. On run F13 its worst
-path at the slow corner is sign-off's worst (``e2_im[12]`` to
-``cross_im[14]`` in the PAPR engine's peak lane) at +0.431 ns, against
-+0.716 ns at sign-off, because its capturing clock behind the engine's
-clock gate arrives about 0.28 ns earlier. The cause has not been traced.
-The models and the flat netlist agree with each other (the table above),
-but neither is compared with sign-off, so flat timing at the chip should
-allow for about 0.3 ns less margin on internal paths.
+Timing with the netlist
+-----------------------
+
+Sign-off times the block with the flow platform's copy of the kit's
+standard-cell Liberty, revision 0.1.3
+(``$FLOW_HOME/platforms/ihp-sg13g2/lib``). The kit's own folder
+(``$PDK_ROOT/ihp-sg13g2/libs.ref``) holds revision 0.1.4, whose cells are
+slower: on sign-off's worst path the data-path cells are 1 to 7% slower
+there, the clock buffers within 3%, and the path's data arrives 0.29 ns
+later. The SRAM views are the same in both. The flow's synthesis, clock
+tree and repairs time with the kit's revision 0.1.4, which leaves the block
+some margin under sign-off's. The hand-off views and
+``scripts/sram_clock_lead.tcl`` take sign-off's revision, so that the
+models, the flat netlist and sign-off agree. ``make views`` times the flat
+netlist with its SPEF and the hand-off SDC in OpenSTA, one corner a
+session, and ``make views-check`` does the same with the kit's revision:
+
+.. table:: Worst slack of the flat netlist with each standard-cell revision (run F13, functional mode)
+
+   ================= ================================ ================================
+   corner            revision 0.1.3 (sign-off's)      revision 0.1.4 (the kit's folder)
+   ================= ================================ ================================
+   slow_1p08V_125C   setup +0.716 ns, hold +0.108 ns  setup +0.431 ns, hold +0.077 ns
+   typ_1p20V_25C     setup +2.764 ns, hold +0.081 ns  setup +2.709 ns, hold +0.058 ns
+   fast_1p32V_m40C   setup +3.428 ns, hold +0.066 ns  setup +3.388 ns, hold +0.049 ns
+   ================= ================================ ================================
+
+With revision 0.1.3, setup at the slow corner and hold at every corner read
+as at sign-off. Setup at the typical and fast corners, where a path from an
+input is the worst, reads 27 and 19 ps more than sign-off's +2.737 and
++3.409 ns, because the hand-off SDC leaves the drivers of the inputs, the
+clock ports among them, to the chip; with sign-off's sg13g2_buf_4 on every
+input put back, the flat netlist reads sign-off's figures at both corners.
+With revision 0.1.4 the block still meets setup and hold at every corner,
+in the shift mode too (hold +0.049 ns at the fast corner). A chip that
+times with revision 0.1.4 should take the right-hand column as the block's
+margin.
 
 Clocks
 ------
@@ -310,6 +365,16 @@ to them short. The partial
 metal area of the block's own wire from the pin to the gate is not in the
 abstract.
 
+Inside the block, the SRAMs' abstracts carry no antenna areas, so the flow
+puts an sg13g2_antennanp beside every SRAM input and beside every gate that
+an SRAM output drives. Sign-off's antenna check and the kit's deck count a
+diode that only a higher metal joins. A stricter copy of the kit's antenna
+deck, which counts no diode at all, was run once on F13's GDS as a probe
+(``runs/release.rst``): it found one net over the ratio of 200, at 200.04
+on cumulative Metal3 and above, at an input of one sg13g2_nand2b_1
+(``_74128_`` at x = 1,537.92, y = 718.20 um), and none elsewhere. The
+sign-off command's notes on closing let such a ratio stand up to 220.
+
 Metal fill and density
 ----------------------
 
@@ -352,6 +417,7 @@ What sign-off did not check
 * The IR drop with the chip's feed points (above); it was judged with ideal
   supplies on every TopMetal1 pin.
 * Antenna effects of chip wires on the block's pins; sign-off's antenna
-  check covers the block's own wires.
+  check covers the block's own wires. The stricter deck above was a probe
+  run once by hand, not a check that ``make signoff`` runs.
 * The chip's timing: the block is signed off with its own port budgets and a
   driver and load of its own at each port.

@@ -178,7 +178,12 @@ fresh extraction, and the second round's repair brought it back::
 Sign-off then read +0.716 ns of setup and +0.066 ns of hold on the same
 layout. The stage's own extraction reads setup lower than sign-off does
 (+0.136 against +0.716 ns on F13, +0.081 against +0.269 ns on F11e), which
-errs on the safe side, and the difference was not traced. The stage therefore depends on its second round when the first
+errs on the safe side. Part of the difference is the Liberty: the stage, as
+the whole flow, times with the kit's standard cells of revision 0.1.4 and
+sign-off with the flow platform's copy of revision 0.1.3, which on F13's
+worst path alone reads 0.29 ns apart (``doc/integration.rst``, timing with
+the netlist). The rest, about 0.3 ns, lies between the stage's extraction
+and sign-off's and was not traced. The stage therefore depends on its second round when the first
 buffers by length, which stays a weakness: the length rule in the ECO's
 repair should either see estimated parasitics for the new wires or be left
 to the repair after global routing alone.

@@ -16,12 +16,12 @@ proc fail { message } {
 # Lead limits in ns, from the timing budget at each corner.
 switch $corner {
   slow {
-    set libraries {sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib}
+    set libraries {sg13g2_stdcell_slow_1p08V_125C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib}
     set least_lead 0.6
     set most_lead 1.0
   }
   fast {
-    set libraries {sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib}
+    set libraries {sg13g2_stdcell_fast_1p32V_m40C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib}
     set least_lead 0.25
     set most_lead ""
   }
@@ -37,9 +37,12 @@ foreach path [list $database $sdc {*}[expr {$spef ne "" ? [list $spef] : {}}]] {
 }
 
 # database and views
-foreach library $libraries {
-  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/$library
-}
+# The Liberty that sign-off reads: the flow platform's copy of the kit's
+# standard cells (revision 0.1.3, where the kit's folder holds 0.1.4, which the
+# flow's own steps use) and the kit's SRAM views, which equal sign-off's.
+lassign $libraries cell_library sram_library
+read_liberty $flow_home/platforms/ihp-sg13g2/lib/$cell_library
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$sram_library
 read_db $database
 set block [ord::get_db_block]
 

@@ -6,6 +6,9 @@ VIEWS_LOGS = $(HANDOFF)/logs
 VIEWS_ODB = $(SIGNOFF_LAYOUT)/6_final.odb
 VIEWS_GDS = $(SIGNOFF_LAYOUT)/6_final.gds
 VIEWS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# scripts/views_libraries.tcl takes the standard-cell Liberty from the flow platform
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_CHECK_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 VIEWS_MODES = func shift
@@ -108,14 +111,24 @@ $(HANDOFF)/pechora_ofdm.v $(HANDOFF)/pechora_ofdm_physical.v $(HANDOFF)/pechora_
 		COUNTS=$(HANDOFF)/pechora_ofdm.counts $(VIEWS_OPENROAD) scripts/views_netlist.tcl)
 
 # hand-off SDC
-# The mode's SDC without set_driving_cell: write_timing_model would count the
-# driver of the clock port into every arc, and the chip drives the block itself.
-$(HANDOFF)/pechora_ofdm.%.sdc: constraints/pechora_ofdm.%.sdc
-	@mkdir -p $(HANDOFF)
-	@grep -q '^set_driving_cell' $< || { echo "FAIL: $< has no set_driving_cell to leave out"; exit 1; }
-	{ echo "# $* mode for hand-off: $< without set_driving_cell, written by scripts/views.mk"; \
-		grep -v '^set_driving_cell' $<; } > $@.tmp
-	@mv $@.tmp $@
+# The mode's SDC without set_driving_cell, since write_timing_model would count
+# the driver of the clock port into every arc and the chip drives the block
+# itself, and with each port delay's reference pin written out from the routed
+# block, so that the file reads without the sign-off command's helper.
+VIEWS_SPEFS = $(foreach corner,$(VIEWS_CORNERS),$(HANDOFF)/pechora_ofdm_$(corner).spef)
+VIEWS_REFERENCES = $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_LOGS)/sdc_reference_$(1)_$(corner).txt)
+
+$(VIEWS_LOGS)/sdc_reference_%.txt: $(VIEWS_ODB) $(VIEWS_SPEFS) constraints/pechora_ofdm.func.sdc \
+		constraints/pechora_ofdm.shift.sdc scripts/views_sdc_reference.tcl scripts/views_libraries.tcl
+	$(call views_step,sdc_reference_$*,DATABASE=$(VIEWS_ODB) \
+		SOURCE_SDC=constraints/pechora_ofdm.$(VIEWS_MODEL_MODE).sdc SPEF=$(HANDOFF)/pechora_ofdm_$(VIEWS_MODEL_CORNER).spef \
+		CORNER=$(VIEWS_MODEL_CORNER) OUTPUT=$@ $(VIEWS_OPENROAD) scripts/views_sdc_reference.tcl)
+
+VIEWS_REFERENCE_FILES = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_LOGS)/sdc_reference_$(mode)_$(corner).txt))
+
+$(HANDOFF)/pechora_ofdm.%.sdc: constraints/pechora_ofdm.%.sdc scripts/views_sdc.tcl $(VIEWS_REFERENCE_FILES)
+	$(call views_step,sdc_$*,SOURCE_SDC=$< MODE=$* REFERENCES="$(call VIEWS_REFERENCES,$*)" OUTPUT=$@ \
+		tclsh scripts/views_sdc.tcl)
 
 # SPEF
 $(HANDOFF)/pechora_ofdm_%.spef: $(VIEWS_SIGNOFF)/parasitics/%.spef
@@ -176,6 +189,7 @@ $(VIEWS_LOGS)/lib_%.pass: $(HANDOFF)/pechora_ofdm_%.lib $(HANDOFF)/pechora_ofdm.
 # fast corners in both modes. A difference over VIEWS_TOLERANCE fails.
 VIEWS_COMPARE = $(HANDOFF)/compare
 
+VIEWS_KIT_TIMING = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_LOGS)/netlist_kit_$(mode)_$(corner).pass))
 VIEWS_DIFFS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_COMPARE)/$(mode)_$(corner).diff))
 
 .PHONY: views-check-files
@@ -184,8 +198,24 @@ VIEWS_DIFFS = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CHECK_CORNE
 views-check:
 	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-check-files
 	@cat $(VIEWS_DIFFS)
+	@echo "flat netlist with the kit's own standard-cell Liberty, for comparison:"
+	@cat $(VIEWS_KIT_TIMING)
 
-views-check-files: $(VIEWS_DIFFS)
+views-check-files: $(VIEWS_DIFFS) $(VIEWS_KIT_TIMING)
+
+# The flat netlist timed with the kit's own standard-cell Liberty, revision
+# 0.1.4, where sign-off and the views take the flow platform's 0.1.3: the
+# block's margin for a chip that times with the kit's revision. It fails only
+# where the files do not read.
+
+$(VIEWS_LOGS)/netlist_kit_%.pass: $(HANDOFF)/pechora_ofdm_physical.v $(HANDOFF)/pechora_ofdm.counts \
+		$(HANDOFF)/pechora_ofdm.func.sdc $(HANDOFF)/pechora_ofdm.shift.sdc scripts/views_netlist_check.tcl \
+		scripts/views_libraries.tcl $(VIEWS_SPEFS)
+	$(call views_step,netlist_kit_$*,CELL_LIBERTY=kit NETLIST=$(HANDOFF)/pechora_ofdm_physical.v \
+		SPEF=$(HANDOFF)/pechora_ofdm_$(VIEWS_MODEL_CORNER).spef SDC=$(HANDOFF)/pechora_ofdm.$(VIEWS_MODEL_MODE).sdc \
+		CORNER=$(VIEWS_MODEL_CORNER) INSTANCES=$$(awk '$$1 == "all" {print $$2}' $(HANDOFF)/pechora_ofdm.counts) \
+		$(VIEWS_STA) scripts/views_netlist_check.tcl)
+	@grep '^PASS' $(VIEWS_LOGS)/netlist_kit_$*.log > $@
 
 $(VIEWS_COMPARE)/%.flat: $(HANDOFF)/pechora_ofdm_physical.v $(HANDOFF)/pechora_ofdm.func.sdc $(HANDOFF)/pechora_ofdm.shift.sdc \
 		$(HANDOFF)/pechora_ofdm_slow_1p08V_125C.spef $(HANDOFF)/pechora_ofdm_fast_1p32V_m40C.spef \
@@ -214,8 +244,16 @@ $(VIEWS_COMPARE)/%.diff: $(VIEWS_COMPARE)/%.flat $(VIEWS_COMPARE)/%.model script
 # target fails if it does not.
 VIEWS_BAD = $(VIEWS_COMPARE)/bad
 
-views-check-bad: $(VIEWS_COMPARE)/func_slow_1p08V_125C.flat $(HANDOFF)/pechora_ofdm.func.sdc
+views-check-bad: $(VIEWS_COMPARE)/func_slow_1p08V_125C.flat $(HANDOFF)/pechora_ofdm.func.sdc \
+		tests/cases/views_sdc_unresolved.sdc
 	@mkdir -p $(VIEWS_BAD)
+	@echo "== the hand-off SDC must not be written from an SDC with a helper call left in"
+	@cat constraints/pechora_ofdm.func.sdc tests/cases/views_sdc_unresolved.sdc > $(VIEWS_BAD)/unresolved.func.sdc
+	@if cd $(VIEWS_ROOT) && SOURCE_SDC=$(VIEWS_BAD)/unresolved.func.sdc MODE=func REFERENCES="$(call VIEWS_REFERENCES,func)" \
+		OUTPUT=$(VIEWS_BAD)/pechora_ofdm.func.sdc tclsh scripts/views_sdc.tcl > $(VIEWS_LOGS)/bad_sdc.log 2>&1; then \
+		tail -n 5 $(VIEWS_LOGS)/bad_sdc.log; echo "the hand-off SDC was written with a helper call left in"; exit 1; fi
+	@grep '^FAIL: the hand-off SDC still depends' $(VIEWS_LOGS)/bad_sdc.log || { tail -n 5 $(VIEWS_LOGS)/bad_sdc.log; \
+		echo "the SDC generator failed for another reason"; exit 1; }
 	$(call views_step,bad_model,DATABASE=$(VIEWS_ODB) SPEF=$(HANDOFF)/pechora_ofdm_slow_1p08V_125C.spef \
 		SDC=tests/cases/views_wrong.func.sdc MODE=func CORNER=slow_1p08V_125C \
 		OUTPUT=$(VIEWS_BAD)/pechora_ofdm_func_slow_1p08V_125C.lib MIN_OUTPUT=$(VIEWS_BAD)/pechora_ofdm_func_slow_1p08V_125C_min.lib \

@@ -39,6 +39,7 @@ source [file dirname [info script]]/views_paths.tcl
 # netlist's, so that the same SDC finds the same ports.
 if { $view eq "flat" } {
   source [file dirname [info script]]/views_libraries.tcl
+  read_corner_libraries $corner
   read_verilog $netlist
   link_design pechora_ofdm
 } else {
@@ -76,6 +77,7 @@ if { $view eq "flat" } {
 # The SDC is read while the clocks are ideal, so both views count the port
 # delays from the clock edge at the block's port; the model's arcs are written
 # against that point.
+set ::pechora_ofdm_ideal_clocks 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 if { $view eq "flat" } {

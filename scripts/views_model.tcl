@@ -17,11 +17,13 @@ foreach path [list $database $spef $sdc] {
 
 source [file dirname [info script]]/views_libraries.tcl
 source [file dirname [info script]]/views_paths.tcl
+read_corner_libraries $corner
 read_db $database
 
 # The SDC is read while the clocks are still ideal, so that its port delays
 # count from the clock edge at the port and carry no reference pin: OpenSTA can
 # crash after such a delay is removed, and write_timing_model removes them all.
+set ::pechora_ofdm_ideal_clocks 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $spef

@@ -18,6 +18,7 @@ foreach path [list $netlist $sdc {*}[expr {$spef ne "" ? [list $spef] : {}}]] {
 }
 
 source [file dirname [info script]]/views_libraries.tcl
+read_corner_libraries $corner
 read_verilog $netlist
 link_design pechora_ofdm
 set count [llength [get_cells *]]
@@ -26,8 +27,10 @@ if { $count != $instances } {
 }
 
 # As sign-off reads it: the tree is built, so the port budgets count from the
-# mean register arrival.
+# mean register arrival, at the register clock pin that the SDC names for the
+# corner.
 set ::clock_tree_built 1
+set ::pechora_ofdm_corner $corner
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
@@ -83,5 +86,14 @@ report_checks -path_delay max -group_path_count 1
 report_checks -path_delay min -group_path_count 1
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-puts [format "PASS: %s at %s with %s, %d instances%s: worst setup %.3f ns, hold %.3f ns" [file tail $netlist] $corner \
-  [file tail $sdc] $count $annotated $setup $hold]
+# the standard-cell Liberty's revision, from its header
+set cell_file [lindex [corner_libraries $corner] 0]
+set input [open $cell_file]
+set header [read $input 4000]
+close $input
+if { ![regexp {revision\s*:\s*"\$Revision:\s*([0-9.]+)\s*\$"} $header -> number] } {
+  fail "no revision in the header of $cell_file"
+}
+set revision "cell Liberty $number ([expr {[info exists ::env(CELL_LIBERTY)] && $::env(CELL_LIBERTY) eq "kit" ? "the kit's" : "sign-off's"}])"
+puts [format "PASS: %s at %s with %s and %s, %d instances%s: worst setup %.3f ns, hold %.3f ns" [file tail $netlist] $corner \
+  [file tail $sdc] $revision $count $annotated $setup $hold]
