@@ -4,7 +4,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 PYTHON ?= python3
 
-.PHONY: all tables vectors lint units rtl-signoff mutants early ci clean
+.PHONY: all tables vectors feed-points lint units rtl-signoff mutants early ci clean
 
 all: place
 
@@ -14,6 +14,9 @@ tables:
 
 vectors:
 	$(PYTHON) model/gen_cases.py
+
+feed-points:
+	$(PYTHON) scripts/gen_feed_points.py
 
 # RTL checks
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")

@@ -114,7 +114,9 @@ reach the rails only through TopMetal1; we therefore lay Metal5 straps
 (2.0 um wide, 15 um pitch) over the SRAMs alone, where they cross the SRAMs'
 upright Metal4 supply pins (VDD!, VDDARRAY!, VSS!) and join TopMetal1 above.
 TopMetal2 is left to the chip. The flow checks that every supply pin is on
-its net and that every SRAM supply shape reaches the grid.
+its net and that every SRAM supply shape reaches the grid. Sign-off's IR
+analysis feeds the straps where the chip's TopMetal2 straps, taken every
+100 um for each net, would cross them (``scripts/gen_feed_points.py``).
 
 Scan chains
 -----------

@@ -315,28 +315,31 @@ which run horizontally over the whole block, and by dropping TopVia2 at
 every crossing with a strap of the same net. The block's abstract leaves
 TopMetal2 and TopVia2 free for that.
 
-.. table:: Static IR drop (run F13, sign-off ``ir``, typical corner, workload run at 66.6 mW)
+The IR analysis feeds the grid only where the chip's TopMetal2 straps would
+cross the block's straps. We take those straps every 100 um for each net,
+with ``VDD`` at y = 50, 150, ... 1,450 um and ``VSS`` at y = 100, 200, ...
+1,500 um, and ``scripts/gen_feed_points.py`` writes every crossing with a
+strap of the same net, 420 points for ``VDD`` and 435 for ``VSS``, into
+``signoff/pechora_ofdm.feed.toml``. A chip whose straps run at a wider pitch
+must measure the block's drop again with its own points.
+
+.. table:: Static IR drop (F13's layout with those feed points, sign-off ``ir`` alone, typical corner, workload run at 66.6 mW)
 
    ====== ================== =============================================== ==============================
    rail   drop               worst place                                     share of the 3% rail budget
    ====== ================== =============================================== ==============================
-   VSS    0.096% (1.15 mV)   buffer of the ``scan_en`` tree at               3.2%, which leaves 2.90% to
-                             (1,871.22, 525.73)                              the chip
-   VDD    0.115% (1.37 mV)   clock buffer of ``core_clk`` at                 3.8%, which leaves 2.89% to
+   VSS    0.098% (1.17 mV)   clock buffer of ``core_clk`` at                 3.3%, which leaves 2.90% to
+                             (1,855.92, 525.03)                              the chip
+   VDD    0.117% (1.40 mV)   clock buffer of ``core_clk`` at                 3.9%, which leaves 2.88% to
                              (1,855.92, 522.15)                              the chip
    ====== ================== =============================================== ==============================
 
-Note that these drops assume ideal supplies along every TopMetal1 pin shape
-at once (sign-off's note: "VSS over its 29 pin shapes on TopMetal1; VDD
-over its 28 pin shapes on TopMetal1"). The plan fed the grid only where the
-chip's TopMetal2 straps, one every 100 um, cross the block's straps, but
-``signoff/pechora_ofdm.toml`` lists no such sources, so the drop with the
-chip's feed pattern has not been measured. The block's drop will be higher
-than 0.12% once the current flows along the straps to the crossings; the
-chip should count the block's share from its own analysis with the block's
-layout until the block is run with those feed points. On F13 every grid
-segment and via was within the technology LEF's DC limit
-(``own-check-current``, worst Metal1 at 23.2%).
+F13's sign-off fed every TopMetal1 pin shape along its whole length and read
+0.096% and 0.115%, so the feed pattern adds little: most of the drop lies in
+the Metal1 rails and the stacked vias below the straps. With the feed points
+every grid segment and via is within the technology LEF's DC limit
+(``own-check-current`` on that analysis's currents: worst Metal1 at 23.2%
+of its limit, TopMetal1 at 0.7%).
 
 Keep-outs and obstructions
 --------------------------
@@ -414,8 +417,7 @@ What sign-off did not check
 * The SRAMs are black boxes to sign-off's DRC and LVS: their insides are
   taken as the kit delivers them.
 * Metal and active density, and any fill (above).
-* The IR drop with the chip's feed points (above); it was judged with ideal
-  supplies on every TopMetal1 pin.
+* The IR drop with a chip feed pattern other than the one assumed above.
 * Antenna effects of chip wires on the block's pins; sign-off's antenna
   check covers the block's own wires. The stricter deck above was a probe
   run once by hand, not a check that ``make signoff`` runs.

@@ -42,7 +42,7 @@ step() {
 ( make place > "$LOGS/place.log" 2>&1; echo $? > "$LOGS/place.status" ) &
 flow_job=$!
 
-step generated bash -c 'python3 scripts/gen_tables.py && python3 model/gen_cases.py && git diff --exit-code -- rtl/pechora_tables.sv tests/cases'
+step generated bash -c 'python3 scripts/gen_tables.py && python3 model/gen_cases.py && python3 scripts/gen_feed_points.py && git diff --exit-code -- rtl/pechora_tables.sv tests/cases signoff/pechora_ofdm.feed.toml'
 step units make units
 step signoff-rtl signoff run signoff/pechora_ofdm.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-rtl
 

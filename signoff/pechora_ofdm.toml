@@ -1,4 +1,4 @@
-include = "signoff/pechora_ofdm.limits.toml"
+include = ["signoff/pechora_ofdm.limits.toml", "signoff/pechora_ofdm.feed.toml"]
 design = "design.json"
 # 32,000 cells and eight SRAMs: every tool gets three times its usual time
 patience = 3
