@@ -102,9 +102,11 @@ proc eco_round { block round } {
   }
 
   global_route -start_incremental
-  # nets longer than MAX_WIRE_LENGTH get buffers here too, as in the repair
-  # after global routing (flow/grt_pre.tcl)
-  set design_args [list -verbose -max_wire_length $::env(MAX_WIRE_LENGTH) \
+  # No buffering by length here. The repair after global routing already
+  # buffers nets over MAX_WIRE_LENGTH, and a buffer placed here gets no
+  # parasitics for its new wires (EST-0027): on F13 the rule took 278 routed
+  # nets, and setup fell by 0.64 ns until a second round won it back.
+  set design_args [list -verbose \
     -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)]
   repair_design {*}$design_args
   repair_timing_helper -setup

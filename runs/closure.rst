@@ -445,9 +445,9 @@ corner are PAPR bank data registers into the SRAM beside them (+0.066 to
 What is open
 ------------
 
-* The ECO stage's first round buffers nets by length with no parasitics for
+* The ECO stage's first round buffered nets by length with no parasitics for
   their new wires. On F12 and F13 that cost 0.64 ns of setup, which the
-  second round's repair on a fresh extraction won back. A run whose second
-  round could not do so would end the stage with a setup miss.
+  second round's repair on a fresh extraction won back. The rule has since
+  been taken out of the stage (``eco.rst``, without buffering by length).
 * Sign-off's DRC did not check metal density, and the block has no metal
   fill. The SRAMs are black boxes to DRC and LVS.

@@ -183,7 +183,41 @@ the whole flow, times with the kit's standard cells of revision 0.1.4 and
 sign-off with the flow platform's copy of revision 0.1.3, which on F13's
 worst path alone reads 0.29 ns apart (``doc/integration.rst``, timing with
 the netlist). The rest, about 0.3 ns, lies between the stage's extraction
-and sign-off's and was not traced. The stage therefore depends on its second round when the first
-buffers by length, which stays a weakness: the length rule in the ECO's
-repair should either see estimated parasitics for the new wires or be left
-to the repair after global routing alone.
+and sign-off's and was not traced. The stage therefore depended on its
+second round when the first buffered by length.
+
+Without buffering by length
+---------------------------
+
+Since the repair after global routing already buffers every net over
+500 um and the stage found no slew or capacitance violation before its
+first round, the length rule was taken out of the stage's
+``repair_design``. The stage was run so on F13's routed base database (the
+stage alone, in a clone, at 6 threads), and sign-off's timing, routing and
+antenna checks were run on its layout::
+
+   [INFO FLW-0592] before the ECO: setup 0.454 ns (TNS 0.000), hold -0.193 ns, 0 slew and 0 capacitance violations
+   [INFO FLW-0593] round 1: 479 instances new, resized or moved; 297 nets to route again
+   [INFO FLW-0592] after ECO round 1: setup 0.451 ns (TNS 0.000), hold 0.042 ns, 0 slew and 0 capacitance violations
+
+   PASS  electrical   19 of 19 items passed, 114 s
+   PASS  slack        39 of 39 items passed, 115 s
+   PASS  routing      6 of 6 items passed, 145 s
+   PASS  clocks       16 of 16 items passed, 190 s
+   figures: wire_length_um=2.9579e+06 period_ns=8.695 setup_slack_ns=0.76156 hold_slack_ns=0.066001 ...
+
+.. table:: The ECO stage on F13's base, with and without the length rule
+
+   ============================== ==================== ====================
+   figure                         with (F13)           without (study)
+   ============================== ==================== ====================
+   rounds                         2                    1
+   instances new, resized, moved  754 and 14           479
+   setup after the stage (own)    +0.136 ns            +0.451 ns
+   sign-off setup, slow corner    +0.716 ns            +0.762 ns
+   sign-off hold, fast corner     +0.066 ns            +0.066 ns
+   slew and capacitance misses    0                    0
+   ============================== ==================== ====================
+
+The stage now needs one round on this layout, and setup no longer falls in
+between. The release run makes the stage so from the start.
