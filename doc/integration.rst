@@ -3,21 +3,28 @@ Pechora-OFDM integration notes
 
 ``pechora_ofdm`` is handed to the chip as a hard block of 2,166.20 x
 1,553.08 um with its origin at the lower left corner; the pin sides below
-hold for R0. It holds 52,045 functional cells and eight
+hold for R0. It holds 51,758 functional cells and eight
 RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs, uses
 Metal1 to Metal5 for signals and TopMetal1 for its supply straps, and leaves
 TopMetal2 to the chip. This note gives what the chip needs to place, feed,
 clock, constrain and test it.
 
-Every figure below comes from run F13 unless it is marked as run F5's.
-F13 is the closing and release run. It ran ``make signoff
-SIGNOFF_ARGS="--record -j 8"`` in one invocation from a clean checkout of
-commit c06738e, which is release 1.0. That invocation built the block
-through the flow and its ECO stage and ran ``signoff run``, the own checks,
-``make views`` and ``make views-check``. Sign-off passed, and so did every
-own check and view check. The sign-off figures are from that run. The
-rest were measured on F13's routed database, its hand-off views and
-sign-off's parasitics by the scripts named with them.
+Every figure below comes from run F15 unless it is marked as the figure of
+an earlier run. F15 is the release run. It ran
+``make signoff SIGNOFF_ARGS="--record -j 8"`` in one invocation from a clean checkout of commit 955092c
+with an empty build folder. Release 1.0 is that commit, and the commits
+after it add only the run's records. The invocation built the block through
+the flow and its ECO stage and ran ``signoff run``, the own checks, ``make
+views`` and ``make views-check``. Sign-off passed, and so did every own
+check and view check. The sign-off figures are from that run. The rest were
+measured on F15's routed database, its hand-off views and sign-off's
+parasitics by the scripts named with them.
+
+Run F13 (commit c06738e) was the first release candidate. It built the
+block through the routed base from the same inputs, but its ECO stage still
+buffered by wire length, and its IR analysis fed the whole TopMetal1 pin
+shapes. The few figures that F15 did not measure again are F13's and are
+marked so.
 
 Hand-off views
 --------------
@@ -26,12 +33,13 @@ Hand-off views
 database and GDS that sign-off judged, those of the ECO stage
 (``6_final.odb`` and ``6_final.gds`` of the flow variant ``eco``), and reads
 each one back. The target fails if a view cannot be written or read back.
-On run F5 it took 6 min on 4 threads from an empty ``build/handoff/``,
-of which 76 s went to sign-off's extraction, and 4 min 43 s where a sign-off
-run had already exported the parasitics. These times are F5's, because
-the F13 log does not time ``make views``.
+The F15 log does not time ``make views``. Going by the times of its files,
+it ran for about 10 min on 4 threads after the sign-off run, which had
+already exported the parasitics. On run F5 it took 6 min from an empty
+``build/handoff/``, of which 76 s went to sign-off's extraction, and 4 min
+43 s where the parasitics were already there.
 
-.. table:: Hand-off views (run F13)
+.. table:: Hand-off views (run F15)
 
    ============================================ =================================================== ========================================
    file                                         content                                             read back
@@ -42,7 +50,7 @@ the F13 log does not time ``make views``.
    ``pechora_ofdm.lef``                         abstract: size, pins on their layers, supply        OpenROAD with the kit's technology LEF,
                                                 straps as pins, obstructions, antenna areas         against the database's pins
    ``pechora_ofdm.v``                           final netlist without fill and antenna diodes       OpenSTA: link, SDC, report_checks
-   ``pechora_ofdm_physical.v``                  final netlist with every cell (151,383)             OpenSTA: link, SDC, SPEF, report_checks
+   ``pechora_ofdm_physical.v``                  final netlist with every cell (151,110)             OpenSTA: link, SDC, SPEF, report_checks
    ``pechora_ofdm_CORNER.spef``                 sign-off's extraction at the slow, typical and      every driver with a load annotated
                                                 fast corners
    ``pechora_ofdm.func.sdc``,                   the mode's constraints without                      read with each netlist
@@ -94,7 +102,7 @@ edges. The west and east pins lie within the span of the central channel,
 between the keep-outs of the PAPR bank rows, and the clock, reset and scan
 pins near the middle of their edges.
 
-.. table:: Pins (run F13, y or x of the pin centres in um)
+.. table:: Pins (run F15, y or x of the pin centres in um)
 
    ============ ================================================= ===== ====== ====================== =======================
    interface    ports                                             side  layer  span (um)              budget, clock
@@ -120,8 +128,8 @@ resets and modes) with minimum delays of 0 ns. They count from the mean
 clock arrival at the block's registers, as sign-off measures them, and not
 from the clock edge at the block's clock pin. Seen from the pin, the block
 takes the mean insertion delay (table below) on top: at the slow corner an
-encoder input must arrive within 2.772 + 3.5 = 6.272 ns of the ``core_clk``
-edge at the block's pin and may change 2.772 ns after it. Sign-off timed
+encoder input must arrive within 2.765 + 3.5 = 6.265 ns of the ``core_clk``
+edge at the block's pin and may change 2.765 ns after it. Sign-off timed
 each input driven by an sg13g2_buf_4 and each output with 20 fF, and a
 weaker driver or a larger load takes its difference from the budget. The
 outputs are driven by sg13g2_buf_1, so a long chip route needs a buffer near
@@ -142,14 +150,14 @@ block's pin and already include the block's 5% OCV share, which OpenSTA's
 chip's own ``set_timing_derate`` must apply to the block's instance as to
 any cell. The ``_min`` model holds the shortest delay from each clock to each
 output, because ``write_timing_model`` writes only the longest, which would
-make hold at the chip optimistic, by up to 3.3 ns at ``ahb_hrdata[18]`` at
+make hold at the chip optimistic, by up to 3.2 ns at ``ahb_hrdata[18]`` at
 the slow corner.
 
 ``make views-check`` times every port through the models and through the
 flat netlist with its SPEF, with the hand-off SDC, at the slow and fast
 corners in both modes, and fails on a difference over 20 ps.
 
-.. table:: Models against the flat netlist (run F13, ``make views-check``)
+.. table:: Models against the flat netlist (run F15, ``make views-check``)
 
    ====== ================ ============== ===================
    mode   corner           port slacks    largest difference
@@ -170,8 +178,9 @@ register, with no hold check) and judge it on the netlist.
 
 A model written from the wrong SDC is caught: ``make views-check-bad``
 writes one from ``tests/cases/views_wrong.func.sdc``, which keeps
-``set_driving_cell``. On the views of run F13, 293 of the 294 port slacks
-at the slow corner then differed by 0.06 to 0.30 ns.
+``set_driving_cell``. It was run on F15's views after the release run, and
+293 of the 294 port slacks at the slow corner then differed by 0.06 to
+0.29 ns.
 A different input delay or clock period in the SDC changes no arc, since
 ``write_timing_model`` drops the port delays and the periods.
 
@@ -182,34 +191,37 @@ Sign-off times the block with the flow platform's copy of the kit's
 standard-cell Liberty, revision 0.1.3
 (``$FLOW_HOME/platforms/ihp-sg13g2/lib``). The kit's own folder
 (``$PDK_ROOT/ihp-sg13g2/libs.ref``) holds revision 0.1.4, whose cells are
-slower: on sign-off's worst path the data-path cells are 1 to 7% slower
-there, the clock buffers within 3%, and the path's data arrives 0.29 ns
-later. The SRAM views are the same in both. The flow's synthesis, clock
-tree and repairs time with the kit's revision 0.1.4, which leaves the block
-some margin under sign-off's. The hand-off views and
-``scripts/sram_clock_lead.tcl`` take sign-off's revision, so that the
-models, the flat netlist and sign-off agree. ``make views`` times the flat
-netlist with its SPEF and the hand-off SDC in OpenSTA, one corner a
-session, and ``make views-check`` does the same with the kit's revision:
+slower. On sign-off's worst path of run F15 the data arrives 0.29 ns later
+with revision 0.1.4. The cell-by-cell comparison was made on run F13's
+worst path and was not repeated: there the data-path cells were 1 to 7%
+slower and the clock buffers within 3%. The SRAM views are the same in
+both. The flow's synthesis, clock tree and repairs time with the kit's
+revision 0.1.4, which leaves the block some margin under sign-off's. The
+hand-off views and ``scripts/sram_clock_lead.tcl`` take sign-off's
+revision, so that the models, the flat netlist and sign-off agree. ``make
+views`` times the flat netlist with its SPEF and the hand-off SDC in
+OpenSTA, one corner a session, and ``make views-check`` does the same with
+the kit's revision:
 
-.. table:: Worst slack of the flat netlist with each standard-cell revision (run F13, functional mode)
+.. table:: Worst slack of the flat netlist with each standard-cell revision (run F15, functional mode)
 
    ================= ================================ ================================
    corner            revision 0.1.3 (sign-off's)      revision 0.1.4 (the kit's folder)
    ================= ================================ ================================
-   slow_1p08V_125C   setup +0.716 ns, hold +0.108 ns  setup +0.431 ns, hold +0.077 ns
-   typ_1p20V_25C     setup +2.764 ns, hold +0.081 ns  setup +2.709 ns, hold +0.058 ns
-   fast_1p32V_m40C   setup +3.428 ns, hold +0.066 ns  setup +3.388 ns, hold +0.049 ns
+   slow_1p08V_125C   setup +0.762 ns, hold +0.109 ns  setup +0.485 ns, hold +0.078 ns
+   typ_1p20V_25C     setup +2.765 ns, hold +0.081 ns  setup +2.712 ns, hold +0.058 ns
+   fast_1p32V_m40C   setup +3.428 ns, hold +0.066 ns  setup +3.389 ns, hold +0.047 ns
    ================= ================================ ================================
 
 With revision 0.1.3, setup at the slow corner and hold at every corner read
 as at sign-off. Setup at the typical and fast corners, where a path from an
-input is the worst, reads 27 and 19 ps more than sign-off's +2.737 and
+input is the worst, reads 27 and 19 ps more than sign-off's +2.738 and
 +3.409 ns, because the hand-off SDC leaves the drivers of the inputs, the
-clock ports among them, to the chip; with sign-off's sg13g2_buf_4 on every
-input put back, the flat netlist reads sign-off's figures at both corners.
+clock ports among them, to the chip. On run F13, with sign-off's
+sg13g2_buf_4 put back on every input, the flat netlist read sign-off's
+figures at both corners. That trial was not repeated on F15.
 With revision 0.1.4 the block still meets setup and hold at every corner,
-in the shift mode too (hold +0.049 ns at the fast corner). A chip that
+in the shift mode too (hold +0.047 ns at the fast corner). A chip that
 times with revision 0.1.4 should take the right-hand column as the block's
 margin.
 
@@ -217,36 +229,36 @@ Clocks
 ------
 
 ``core_clk`` enters at the north edge and drives two sg13g2_buf_16,
-0.160 pF at the slow corner.
+0.157 pF at the slow corner.
 ``fabric_clk`` enters at the west edge and drives one sg13g2_buf_16,
-0.057 pF. The two clocks are asynchronous, and every crossing inside the
+0.056 pF. The two clocks are asynchronous, and every crossing inside the
 block is a two-flop synchronizer or data held under a handshake. The chip
 must not time paths between them through the block, and it must not merge
 them into one clock.
 
-.. table:: Insertion delay and skew from the clock pin to the registers (run F13)
+.. table:: Insertion delay and skew from the clock pin to the registers (run F15)
 
    ============== ================= ================ ============== ===========
    clock          corner            mean (ns)        range (ns)     skew (ns)
    ============== ================= ================ ============== ===========
-   ``core_clk``   slow_1p08V_125C   2.772            2.562 to 3.153 0.591
-   ``core_clk``   typ_1p20V_25C     1.775
-   ``core_clk``   fast_1p32V_m40C   1.225            1.110 to 1.462 0.352
-   ``fabric_clk`` slow_1p08V_125C   0.537            0.526 to 0.548 0.022
+   ``core_clk``   slow_1p08V_125C   2.765            2.561 to 3.162 0.601
+   ``core_clk``   typ_1p20V_25C     1.771
+   ``core_clk``   fast_1p32V_m40C   1.223            1.110 to 1.446 0.336
+   ``fabric_clk`` slow_1p08V_125C   0.537            0.527 to 0.549 0.022
    ``fabric_clk`` typ_1p20V_25C     0.338
-   ``fabric_clk`` fast_1p32V_m40C   0.224            0.213 to 0.232 0.018
+   ``fabric_clk`` fast_1p32V_m40C   0.224            0.214 to 0.232 0.018
    ============== ================= ================ ============== ===========
 
 The means are sign-off's (``clocks``); the ranges and skews are from
 ``scripts/sram_clock_lead.tcl`` on sign-off's parasitics, which measures the
-slow and fast corners only. The registers at the ports lie within 0.273 ns
-of the mean at the slow corner, 0.218 ns at the typical and 0.191 ns at the
+slow and fast corners only. The registers at the ports lie within 0.292 ns
+of the mean at the slow corner, 0.231 ns at the typical and 0.200 ns at the
 fast one (sign-off, ``port_skew``). The tree's largest clock-pin slew at the
-typical corner is 117 ps.
+typical corner is 119.5 ps.
 
 The SRAM clock pins are clocked ahead of the registers, from taps on the
-tree (design review R9). The lead is 0.730 to 0.864 ns at the slow corner
-(limit 0.6 to 1.0) and 0.334 to 0.400 ns at the fast corner (at least 0.25),
+tree (design review R9). The lead is 0.722 to 0.859 ns at the slow corner
+(limit 0.6 to 1.0) and 0.332 to 0.398 ns at the fast corner (at least 0.25),
 from the same script. It is the block's own matter and needs nothing from
 the chip.
 
@@ -258,7 +270,7 @@ two-stage ``reset_sync`` in their own clock domain, so the chip can drive
 them from any source. A reset ends two rising edges of its clock after the
 pin rises. ``test_mode`` takes the resets straight from their pins.
 
-.. table:: Resets alone (Pechora-OFDM specification, clocks, resets and modes, as built in run F13)
+.. table:: Resets alone (Pechora-OFDM specification, clocks, resets and modes, as built in run F15)
 
    ================ ======================================================= =========================================
    reset            what it does                                            what stays
@@ -272,8 +284,8 @@ pin rises. ``test_mode`` takes the resets straight from their pins.
    ================ ======================================================= =========================================
 
 The block's SDC bounds each reset from its pin to the first register by one
-core period and checks no removal. ``core_rst_n`` carries 0.052 pF and
-``test_mode`` 0.226 pF at the slow corner. Neither has antenna diodes inside
+core period and checks no removal. ``core_rst_n`` carries 0.051 pF and
+``test_mode`` 0.214 pF at the slow corner. Neither has antenna diodes inside
 the block.
 
 Scan
@@ -287,7 +299,7 @@ flip-flop and ``scan_en``, so it is low in functional use. In the shift mode
 both clocks run at 25 MHz, and the scan data ports have 3.5 ns in and out
 against the clock of their chain.
 
-.. table:: Scan chains (run F13, ``scripts/scan_shift.py`` on the hand-off netlist)
+.. table:: Scan chains (run F15, ``scripts/scan_shift.py`` on the routed netlist)
 
    ========== ============== ====================== ================================
    chains     clock          flip-flops             ports
@@ -323,22 +335,23 @@ strap of the same net, 420 points for ``VDD`` and 435 for ``VSS``, into
 ``signoff/pechora_ofdm.feed.toml``. A chip whose straps run at a wider pitch
 must measure the block's drop again with its own points.
 
-.. table:: Static IR drop (F13's layout with those feed points, sign-off ``ir`` alone, typical corner, workload run at 66.6 mW)
+.. table:: Static IR drop (run F15, sign-off ``ir`` with those feed points, typical corner, workload run at 66.5 mW)
 
    ====== ================== =============================================== ==============================
    rail   drop               worst place                                     share of the 3% rail budget
    ====== ================== =============================================== ==============================
-   VSS    0.098% (1.17 mV)   clock buffer of ``core_clk`` at                 3.3%, which leaves 2.90% to
-                             (1,855.92, 525.03)                              the chip
-   VDD    0.117% (1.40 mV)   clock buffer of ``core_clk`` at                 3.9%, which leaves 2.88% to
+   VSS    0.098% (1.18 mV)   fanout buffer ``fanout9471`` (sg13g2_buf_2) at  3.3%, which leaves 2.90% to
+                             (1,871.22, 525.73)                              the chip
+   VDD    0.118% (1.42 mV)   clock buffer of ``core_clk`` at                 3.9%, which leaves 2.88% to
                              (1,855.92, 522.15)                              the chip
    ====== ================== =============================================== ==============================
 
-F13's sign-off fed every TopMetal1 pin shape along its whole length and read
-0.096% and 0.115%, so the feed pattern adds little: most of the drop lies in
-the Metal1 rails and the stacked vias below the straps. With the feed points
-every grid segment and via is within the technology LEF's DC limit
-(``own-check-current`` on that analysis's currents: worst Metal1 at 23.2%
+The feed pattern adds little. On run F13's layout, sign-off fed every
+TopMetal1 pin shape along its whole length and read 0.096% and 0.115%,
+against 0.098% and 0.117% with the feed points, because most of the drop
+lies in the Metal1 rails and the stacked vias below the straps. With the
+feed points every grid segment and via is within the technology LEF's DC
+limit (``own-check-current`` on sign-off's currents: worst Metal1 at 23.7%
 of its limit, TopMetal1 at 0.7%).
 
 Keep-outs and obstructions
@@ -372,11 +385,14 @@ Inside the block, the SRAMs' abstracts carry no antenna areas, so the flow
 puts an sg13g2_antennanp beside every SRAM input and beside every gate that
 an SRAM output drives. Sign-off's antenna check and the kit's deck count a
 diode that only a higher metal joins. A stricter copy of the kit's antenna
-deck, which counts no diode at all, was run once on F13's GDS as a probe
-(``runs/release.rst``): it found one net over the ratio of 200, at 200.04
-on cumulative Metal3 and above, at an input of one sg13g2_nand2b_1
-(``_74128_`` at x = 1,537.92, y = 718.20 um), and none elsewhere. The
-sign-off command's notes on closing let such a ratio stand up to 220.
+deck, which counts no diode at all, was run by hand on F15's GDS as a probe,
+with the same commands as on F13's, as the run record "Release 1.0 (run
+F15)" describes under Antenna probe. It found the same single net as on F13
+over the ratio of 200, at 200.04 on cumulative Metal3 and above (Ant.b), at
+an input of one sg13g2_nand2b_1 (``_74128_`` at x = 1,537.92, y = 718.20
+um, with its gate shapes at x = 1,538.40 to 1,538.53 um and y = 719.1 to
+721.2 um), and none elsewhere. The sign-off command's notes on closing let
+such a ratio stand up to 220.
 
 Metal fill and density
 ----------------------
@@ -385,18 +401,18 @@ The block has no metal or active fill: its rows are filled with
 sg13g2_fill cells only, and sign-off's DRC ran without the density rules.
 Its GDS is far under the kit's minimum densities on every metal:
 
-.. table:: Density of the block's GDS (run F13, ``scripts/views_density.py``, 800 um windows at a 400 um step)
+.. table:: Density of the block's GDS (run F15, ``scripts/views_density.py``, 800 um windows at a 400 um step)
 
    =========== ========== ============== ===============================
    layer       over die   windows        kit rule, global (window)
    =========== ========== ============== ===============================
    Activ       31.8%      31.1 to 36.6%  35 to 55% (25 to 65%)
-   GatPoly     21.5%      18.9 to 24.2%  at least 15%
+   GatPoly     21.6%      18.9 to 24.2%  at least 15%
    Metal1      28.0%      24.9 to 31.4%  35 to 60% (25 to 75%)
-   Metal2      18.6%      12.0 to 23.1%  35 to 60% (25 to 75%)
-   Metal3      22.8%      16.4 to 27.8%  35 to 60% (25 to 75%)
-   Metal4      19.9%      10.7 to 24.8%  35 to 60% (25 to 75%)
-   Metal5      12.0%      7.2 to 15.8%   35 to 60% (25 to 75%)
+   Metal2      18.5%      11.8 to 23.0%  35 to 60% (25 to 75%)
+   Metal3      22.5%      15.9 to 27.5%  35 to 60% (25 to 75%)
+   Metal4      20.0%      11.1 to 24.9%  35 to 60% (25 to 75%)
+   Metal5      12.3%      7.7 to 16.1%   35 to 60% (25 to 75%)
    TopMetal1   5.7%       5.7 to 6.0%    25 to 70%
    TopMetal2   0.0%       0.0%           25 to 70%
    =========== ========== ============== ===============================
@@ -406,7 +422,7 @@ Metal5, TopMetal1 and TopMetal2, and it must run on the merged GDS: a fill
 tool that reads the abstract sees the whole die obstructed and leaves it
 empty, which fails the window rules over 3.4 mm2. Fill over the block adds
 capacitance to its nets that none of the hand-off views contains. The
-block's setup slack is +0.716 ns at the slow corner and its hold slack
+block's setup slack is +0.762 ns at the slow corner and its hold slack
 +0.066 ns at the fast corner (sign-off), so after fill the chip must extract
 the block's area again and time it flat with its netlist, or keep the fill
 at the spacing the chip's extraction shows to be harmless.

@@ -41,5 +41,11 @@ rtl_freeze.rst declares the RTL freeze and the outline of the frozen netlist.
    F11e  ab5f161 ECO, sign-off    +0.269     0.00        +0.066   0     0     1 slew, 6 capacitance misses,   closure.rst
                                                                               clock pins clean
    F12   c06738e ECO, sign-off    +0.716     0.00        +0.066   0     0     no miss, preview in a clone     closure.rst
-   F13   c06738e ECO, sign-off    +0.716     0.00        +0.066   0     0     SIGNOFF PASS, release 1.0       release.rst
+   F13   c06738e ECO, sign-off    +0.716     0.00        +0.066   0     0     SIGNOFF PASS, first release     release.rst
+                                                                              candidate
+   F13n  955092c ECO, timing only +0.762     0.00        +0.066   0     0     F13's base, ECO without length  eco.rst
+                                                                              rule, one round
+   F14   d1e7db2 detailed route   n/a        n/a         n/a      0     n/a   as F13 to global route, stopped release.rst
+                                                                              for the ECO change
+   F15   955092c ECO, sign-off    +0.762     0.00        +0.066   0     0     SIGNOFF PASS, release 1.0       release.rst
    ===== ======= ================ ========== =========== ======== ===== ===== =============================== =====================

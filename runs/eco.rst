@@ -220,4 +220,7 @@ antenna checks were run on its layout::
    ============================== ==================== ====================
 
 The stage now needs one round on this layout, and setup no longer falls in
-between. The release run makes the stage so from the start.
+between. The release run F15 ran the stage so from the start, on a base
+database that the same flow had built again, and printed the same three
+lines. Sign-off read the same setup, hold and wire length as in the study
+(``release.rst``).
