@@ -4,7 +4,10 @@ Pechora-OFDM design review
 The plan was reviewed against the requirements before design work started,
 by reviewers who had no part in it and worked concrete cases through it. A
 second reading of the plan, again by working cases, added R10 to R14. Rows
-R15 and up are faults that the project found in its own work. Each row names
+R15 to R19 are faults that the project found in its own work. Rows R20 to
+R23 come from a review of the release 1.1 change (the PEAK register and its
+ECO on the routed 1.0 database) by a reviewer who had no part in it and was
+given the requirements and the change plan. Each row names
 the failing case, its severity, the fix, and the test or run that covers it.
 The bench runs are named as ``+test=NAME`` (see the verification plan,
 Pechora-OFDM verification).
@@ -196,3 +199,48 @@ Pechora-OFDM verification).
        places every SRAM's port cells at its pin edge.
      - Sign-off's electrical class at every corner and mode, and
        ``+test=workload`` on the RTL.
+   * - R20
+     - The ``[frozen]`` table of release 1.1 kept only ports, pins, pin
+       order and outline. A new flip-flop hung on a wrong clock net, or a
+       clock buffer resized by a later repair round, would still pass, since
+       nothing held the clock tree to that of release 1.0.
+     - medium
+     - ``clock_tree`` joins the kept items, with the new registers listed
+       as the only exceptions.
+     - Sign-off's frozen check of release 1.1.
+   * - R21
+     - The ECO stitches each group of new flip-flops in front of one old
+       flip-flop, so the 35 output stage flip-flops take one core chain from
+       334 to 369, and shift time grows by about 10%. The chain lengths in
+       the integration notes were then out of date.
+     - low
+     - No change to the stitching: every chain stays under the 400 of the
+       plan, and no chain end moves. The integration notes give the chain
+       lengths of release 1.1 as the scan shift check reports them.
+     - The project's scan shift check on the release 1.1 netlist.
+   * - R22
+     - The interface allowed a read in the first fabric cycle after a core
+       reset ends to return 0 for ``PEAK``. That cannot happen: the core
+       waits 15 core cycles (130 ns) before it reloads the status holding
+       registers, and the capture takes at least two fabric cycles more,
+       while the first fabric cycle comes within 20 ns. A bench written from
+       the row would pass a netlist that clears the fabric copy on a core
+       reset.
+     - low
+     - The interface gives only the value from before the reset for that
+       read, and says when 0 appears.
+     - ``+test=reset_core`` reads ``PEAK`` in the first fabric cycle after
+       the core reset ends.
+   * - R23
+     - The change plan said that ``iq_ready`` reaches the enables of 35 new
+       registers. It reaches 34 (not ``skid_last``), through up to eight
+       gate levels to ``period_peak`` and six to ``peak_running``, and the
+       plan did not work out that path. On run F15 ``iq_ready`` arrives at
+       6.91 ns after its port buffer at the slow corner (the input delay is
+       taken from a clock pin with 2.90 ns of latency) and the registers'
+       data is required at about 10.7 ns.
+     - low
+     - The plan works out the path. About 3.8 ns remain for the cone, the
+       wire from the east edge and setup.
+     - Sign-off's setup check of release 1.1 in the ``func`` mode at the
+       slow corner.

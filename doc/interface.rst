@@ -139,7 +139,7 @@ read right after a write to the same register sees the new value.
    ====== ================= ==== ========== ========================================================
    offset name              type reset      fields
    ====== ================= ==== ========== ========================================================
-   0x000  ``ID``            RO   0x504F4631 block identity
+   0x000  ``ID``            RO   0x504F4632 block identity, release 1.1 (release 1.0: 0x504F4631)
    0x004  ``THRESHOLD``     RW   0x00000C00 [15:0] clip threshold T in sample units
    0x008  ``ITERATIONS``    RW   0x00000008 [5:0] clip iterations a symbol, 0 to 32
    0x00C  ``LEVELS``        RW   0x00000000 [7:0] bit p is 1 for 64-QAM in partition p
@@ -149,6 +149,7 @@ read right after a write to the same register sees the new value.
    0x028  ``SYM_MISSES``    RO   0x00000000 [15:0] zero periods queued
    0x02C  ``IQ_DROPS``      RO   0x00000000 [15:0] samples dropped at the cut-off
    0x030  ``SYMBOL_CYCLES`` RO   0x00000000 [19:0] core cycles of the last finished symbol
+   0x034  ``PEAK``          RO   0x00000000 [15:0] largest max(\|I\|, \|Q\|) of the last ended period
    ====== ================= ==== ========== ========================================================
 
 Unused bits read as 0 and ignore writes. CFG_PENDING is 1 from a register
@@ -159,6 +160,41 @@ last write of its final pass, so that software can match the iteration count to 
 period; a core reset clears it. The counters and CFG_VALID
 come from the core and may lag it by up to about 12 fabric cycles. After a
 core reset the counters read 0 once the status crossing has run.
+
+PEAK holds the largest magnitude max(\|I\|, \|Q\|) of the samples
+transferred on the up-converter link in the last output period that has
+ended, cyclic prefix and taper included, as the specification defines it
+(0x8000 for a component of -32,768, 0 for a zero period). The core takes the
+value at the rising edge that transfers the period's last sample, or at the
+cut-off for a cut period whose sent samples have all left. The fabric
+register follows through the status crossing, with the same lag as the
+counters. Release 1.0 decodes 0x034 as unmapped and answers ERROR.
+
+.. table:: PEAK cases
+
+   ============================================== ===========================================================
+   case                                           outcome
+   ============================================== ===========================================================
+   read in the data phase of the fabric cycle in  the old value; the new one is there from the next cycle.
+   which a status capture loads a new value       The 16 bits always come from one period.
+   two periods end between two status captures    the later one is read; the earlier one is never seen
+   period ends in the cycle in which              the end is lost and the core's value is 0; the fabric
+   ``core_rst_n`` falls                           reads the value from before the reset until the first
+                                                  status capture after it, then 0
+   period ends while the fabric is in reset       the fabric reads 0 until the first status capture after
+                                                  the reset, then the core's value
+   cut-off while the last sample of the period    the cut period ends with that sample, and PEAK is 0
+   before is still waiting
+   queued period dropped whole                    no change
+   read in the first fabric cycle after a core    the transfer completes with no wait state and returns the
+   reset ends                                     value from before the reset, since the core reloads the
+                                                  status holding registers only 15 core cycles after the
+                                                  reset ends; 0 appears from the capture after that reload,
+                                                  at least two fabric cycles later. ``ID`` reads 0x504F4632
+   read in the first fabric cycle after a fabric  ``ahb_hreadyout`` is low until the synchronized reset
+   reset ends                                     ends, then the read returns 0 for PEAK (no status capture
+                                                  has run yet) and 0x504F4632 for ``ID``
+   ============================================== ===========================================================
 
 Error responses
 ~~~~~~~~~~~~~~~

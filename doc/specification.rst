@@ -417,6 +417,43 @@ never overwritten. At most one period waits behind the one draining; if a
 strobe queues a period while another still waits, the waiting one is dropped
 whole and its 1,080 samples are counted in ``IQ_DROPS``.
 
+Output peak
+~~~~~~~~~~~
+
+Software sets the threshold and the iteration count, and ``PEAK`` tells it
+what they achieved. For each output period the output stage keeps the
+largest magnitude max(\|I\|, \|Q\|) of the samples transferred on the
+up-converter link, cyclic prefix and taper included. The magnitude is a
+16-bit unsigned number, so a component of -32,768 gives 0x8000. A zero
+period gives 0.
+
+A period ends at the rising edge that transfers its last sample. At that
+edge the period's largest magnitude becomes the core's ``PEAK`` value and
+the running maximum starts again from 0 for the next period. A cut-off
+changes which sample is the last one:
+
+* If the sample on ``iq_data`` at the cut-off belongs to the cut period and
+  is not transferred in that cycle, it becomes the period's last sample.
+* If every sample that the cut period sent is transferred by the cut-off
+  cycle, the period ends at the cut-off, with the largest magnitude of the
+  samples it sent (0 if it sent none).
+* Periods end in order. If the last sample of the period before is still
+  waiting in the output register or the skid at the cut-off, the cut period
+  has sent nothing. It then ends at the same edge as that sample, and
+  ``PEAK`` takes 0.
+
+A waiting period that is dropped whole never starts and does not change
+``PEAK``. With the iteration count at 0, ``PEAK`` shows the unreduced peak
+of each symbol.
+
+The value reaches the fabric in the status snapshot with ``SYMBOL_CYCLES``,
+so ``PEAK`` reads the value of the last period that ended a few fabric
+cycles before the read. A core reset clears the core's value and the running
+maximum, and the fabric register reads 0 once the status crossing has run
+after the reset. A fabric reset clears the fabric register, which takes the
+core's value again with the next status capture. Release 1.0 has no ``PEAK``
+register, and its ``ID`` reads 0x504F4631.
+
 Error counters
 ~~~~~~~~~~~~~~
 
@@ -453,8 +490,8 @@ The interleaver takes the levels at each ``enc_first`` beat. The symbol
 controller takes T and I at each symbol start. So a register write never
 tears a frame or a symbol.
 
-The core's counters and valid flag return to the fabric the same way, by a
-second handshake that runs continuously. After a core reset the core waits
+The core's counters, valid flag, symbol cycle count and peak return to the
+fabric the same way, by a second handshake that runs continuously. After a core reset the core waits
 15 core cycles before it first reloads the status holding registers. The
 reset can drop the status request after the fabric has already decided to
 capture, and the faster core would otherwise reload the bus in the middle of
@@ -495,13 +532,14 @@ the synchronizer so that scan controls the resets directly.
 
 A core reset alone returns every core unit to idle, drops the frame being
 written and the frame being read, clears the next-symbol flag, the output
-queue, the counters and the valid flag, and holds ``enc_ready`` and
+queue, the counters, the peak and the valid flag, and holds ``enc_ready`` and
 ``iq_valid`` low. It does not disturb the fabric registers. After it, the
 core fetches a fresh snapshot, and until that arrives no encoder beat is
 accepted and every strobe queues a zero period.
 
-A fabric reset alone returns the registers to their defaults and leaves the
-core running on its last snapshot. The AHB address-phase capture registers
+A fabric reset alone returns the registers to their defaults, the status
+copies (counters, ``SYMBOL_CYCLES`` and ``PEAK``) to 0, and leaves the core
+running on its last snapshot. The AHB address-phase capture registers
 are reset by ``fabric_rst_n`` directly and not through the synchronizer, so a
 transfer that arrives in the first cycle after ``fabric_rst_n`` rises is
 captured. ``ahb_hreadyout`` stays low until the synchronized reset ends, and

@@ -1,0 +1,141 @@
+Release 1.1: the PEAK register
+==============================
+
+Release 1.1 adds one read-only register, ``PEAK`` at 0x034, and changes
+``ID`` to 0x504F4632. Everything the chip sees at the boundary stays as in
+release 1.0: ports, pin shapes and order, outline, supplies, clocks, modes
+and port budgets. The register is defined in the specification (Pechora-OFDM
+specification, output peak) and the interface document (Pechora-OFDM
+interface, registers). This document gives the change to the logic and the
+way it is put into the routed 1.0 database.
+
+Release 1.0 stays buildable exactly as it was released. The committed RTL,
+model, bench and flow scripts are those of 1.0, and ``make`` still rebuilds
+the 1.0 database from them. Every change of 1.1 is a patch in ``eco/`` that
+``make eco-source`` applies to a copy in ``build/eco/src``, and the ECO works
+on a copy of the 1.0 database that run F15 signed off.
+
+Logic change
+------------
+
+.. table:: New and changed registers
+
+   ========================= ===== ========== ======================================================
+   register                  bits  clock      function
+   ========================= ===== ========== ======================================================
+   ``u_output.peak_running`` 16    core_clk   largest magnitude of the period so far
+   ``u_output.period_peak``  16    core_clk   the core's PEAK value
+   ``u_output.iq_last``      1     core_clk   the sample on ``iq_data`` ends its period
+   ``u_output.skid_last``    1     core_clk   the sample in the skid ends its period (skid clock)
+   ``u_output.empty_pending`` 1    core_clk   a cut period that sent nothing ends with the next last
+                                              sample
+   ``u_config.status_hold``  16    core_clk   the peak in the status holding registers, bits 100:85
+   ``u_config.status_peak``  16    fabric_clk the fabric copy that the bus reads
+   ``u_registers.data_error`` 1    fabric_clk changed: 0x034 is now mapped
+   ========================= ===== ========== ======================================================
+
+The 67 new flip-flops all have asynchronous resets except the status holding
+bits and ``skid_last``, which, like the registers beside them, need none.
+The magnitude is taken from ``iq_data`` itself, so the new logic reads the
+output register and the link handshake and adds no load to the FIFO or the
+SRAM read path. ``iq_ready`` reaches 34 of the 35 new output stage
+registers (all but ``skid_last``), through up to eight gate levels to
+``period_peak`` and six to ``peak_running``. On run F15 at the slow corner
+it arrives at 6.91 ns after its port buffer, because its 3.9 ns input delay
+is taken from a clock pin with 2.90 ns of latency, and the registers' data
+is required at about 10.7 ns. That leaves about 3.8 ns for the cone, the
+wire from the east edge and the setup. The peak joins
+the status snapshot at its top bits, so the existing holding bits keep
+their names and positions, and it crosses under the same handshake as
+``SYMBOL_CYCLES``. The read multiplexer of ``ahb_hrdata[15:0]`` gains the
+PEAK word, and ``ahb_hrdata[31:16]`` are unchanged, since PEAK reads 0 there.
+
+The patched RTL passes the same lint as 1.0, the 1.1 testbench (the bench
+patch) and the mutant run of sign-off on the patched copy
+(Pechora-OFDM verification, release 1.1).
+
+ECO on the routed database
+--------------------------
+
+No tool computes a functional patch, so the ECO copies logic from a
+synthesis of the patched RTL into the 1.0 database. The steps are scripts
+run by ``make eco-layout``:
+
+1. The patched RTL is synthesized with the flow's own synthesis settings and
+   scripts (``make eco-synth``). Its netlist is the reference for
+   sign-off's equivalence check of 1.1.
+2. ``eco/cone_patch.py`` reads that netlist and the 1.0 routed netlist. For
+   every new register, for ``u_registers.data_error`` and for
+   ``ahb_hrdata[15:0]``, it takes the combinational fan-in cone back to
+   register outputs, input ports and constants. Register names match
+   between the two netlists, gate and net names do not, so the leaves are
+   found by register and port name, and a leaf that is not found stops the
+   step. Buffers inside a cone are dropped, because repair sizes the copy
+   again. The result is a Tcl patch of cells, nets and connections.
+3. ``eco/peak_eco.tcl`` applies the patch to a copy of the 1.0 database.
+   New cells get the prefix ``peak_eco_``, and new registers keep their
+   register names. The old drivers of the changed endpoints are
+   disconnected, and every gate left without a load is removed.
+4. New flip-flops become scan flip-flops and are stitched into the chain of
+   the nearest old flip-flop of the same clock, between two of its flops,
+   so that no chain end moves. Each new flip-flop hangs on the clock leaf
+   of an old flip-flop of its clock (for ``skid_last``, of the skid's clock
+   gate) within 60 um whose driver still has fewer than eight loads. Around
+   the output stage the leaves mostly hold seven or eight sinks, since the
+   kit's fanout limit of 8 set the tree's clusters, so the flip-flops left
+   without a leaf in reach are grouped by eight, and each group gets a new
+   leaf buffer: a copy of the nearest leaf driver, on that driver's input
+   net where it has room. The SRAM clock pins and their taps are not
+   touched, and the SRAM clock lead check runs again on the result.
+5. New cells start at the centre of the pins they connect to and are
+   legalized by the detailed placer with every old cell locked. The fillers
+   are removed before and placed again after.
+6. Routing is incremental: global routing starts incrementally, the wires of
+   every net whose pins changed or moved are destroyed, global routing ends
+   incrementally, and the detailed router routes what changed. Repair of
+   setup, hold, slew and capacitance then runs on the same ECO rounds as
+   the 1.0 timing ECO stage, judged on a fresh extraction at sign-off's
+   corners, with antenna repair after routing.
+7. The stock final report and GDS steps write the 1.1 layout, and sign-off
+   runs ``signoff/pechora_ofdm_1_1.toml`` on it.
+
+Sign-off of 1.1
+---------------
+
+The configuration ``signoff/pechora_ofdm_1_1.toml`` includes the locked
+limits of the block unchanged, names the patched copy's design and bench,
+takes the patched synthesis as the reference for equivalence, and has a
+``[frozen]`` table against the 1.0 database (ports, pins, pin order and
+outline). Crossings, modes, macros and inserted scan are those of 1.0, since
+the new status bits belong to the existing status holding registers.
+
+Targets of the ECO
+------------------
+
+The targets follow from the size of the patch, as ``eco/cone_patch.py`` and
+the first pass of ``eco/peak_eco.tcl`` count it on the 1.0 database. The
+copied cones hold 661 gates, buffers passed through. With the 67 new
+flip-flops and 17 ties for the reset pins of the flip-flops without a reset,
+the patch adds 745 cells. The old read multiplexer of ``ahb_hrdata[15:0]``
+and the old address decode of ``data_error`` leave 175 cells without a load,
+diodes included, which the patch removes. 1,033 nets gain, lose or move a
+pin.
+
+The timing ECO stage of 1.0 then repairs what the patch broke. On release
+1.0 one round of it added 479 cells and touched 297 nets over the whole
+block, starting from 0.193 ns of hold to win. Here it starts from a design
+that met timing everywhere but in the new logic, so we allow about a third
+of that.
+
+.. table:: Targets of the release 1.1 ECO (sign-off figures of the frozen check)
+
+   ================= ======= =========================================================
+   figure            at most reason
+   ================= ======= =========================================================
+   ``cells_added``   900     745 from the patch, up to 155 repair buffers and diodes
+   ``cells_removed`` 200     175 from the patch, up to 25 buffers removed by repair
+   ``cells_resized`` 150     repair of the new logic and of the old gates it loads
+   ``cells_moved``   50      old cells are locked in the patch; only resized ones move
+   ``nets_rerouted`` 1,600   1,033 from the patch, the rest from repair
+   ================= ======= =========================================================
+

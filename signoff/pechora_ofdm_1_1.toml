@@ -1,0 +1,130 @@
+# Release 1.1: the PEAK register, a functional ECO on the routed 1.0 database.
+# The RTL and bench are the patched copy in build/eco/src (make eco-source),
+# the layout is the ECO's (make eco-layout), and synthesis of the patched RTL
+# is the reference for equivalence.
+include = ["signoff/pechora_ofdm.limits.toml", "signoff/pechora_ofdm.feed.toml"]
+design = "build/eco/src/design.json"
+patience = 3
+
+[vars]
+layout = "build/eco/flow/results/ihp-sg13g2/pechora_ofdm/peak"
+
+[files]
+synth = "build/eco/synth/results/ihp-sg13g2/pechora_ofdm/base/1_2_yosys.v"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
+
+# The start is the database that release 1.0 signed off (run F15), after its
+# timing ECO stage.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/pechora_ofdm/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_output.peak_running*", "u_output.period_peak*", "u_output.iq_last*", "u_output.skid_last*",
+          "u_output.empty_pending*", "u_config.status_hold*", "u_config.status_peak*", "peak_eco_clkbuf*"]
+reason = "release 1.1 changes logic only: the chip's view of the block (ports, pin shapes, pin order, die and core) and the clock tree stay those of release 1.0; the new registers are the only new clock sinks (the status holding bits 100:85 are new, bits 84:0 are those of 1.0), and peak_eco_clkbuf* are the leaf buffers added for those of them with no leaf with room within 60 um"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pechora_ofdm.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pechora_ofdm.shift.sdc"]
+
+# Scan chains are stitched by location after the first placement; the RTL
+# holds the scan ports with scan_out tied low. scan_en is low in functional use.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout flow, after synthesis"
+
+# scan data ports: the shift budget of the project's tester, in both modes
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "shift"]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# The netlist's crossings between core_clk and fabric_clk and from the two
+# reset inputs (Pechora-OFDM specification, clocks and resets). In shift mode
+# the resets are bypassed and the clocks shift their own chains, so the entries
+# are for the functional mode.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.config_request", "u_config.config_ack", "u_config.core_request",
+        "u_config.status_request", "u_config.status_ack", "u_config.write_dirty"]
+modes = ["func"]
+reason = "four-phase handshakes of the configuration snapshot and the status capture, each bit through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.snapshot_hold"]
+modes = ["func"]
+reason = "configuration snapshot, held in fabric_clk while config_request is high and loaded into the core registers only when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.status_hold"]
+modes = ["func"]
+reason = "status snapshot, held in core_clk while status_ack is awaited and loaded into the fabric registers only when the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_fabric_reset.stage1", "u_fabric_reset.stage2"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through a two-flop reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["fabric_rst_n"]
+to = ["u_registers.data_active", "u_registers.data_write", "u_registers.data_error", "u_registers.data_word"]
+modes = ["func"]
+reason = "AHB address-phase registers on the raw bus reset (design review R13): no transfer is accepted while hreadyout is low, which it is until the synchronized reset ends, so their release is never sampled against a live transfer; tested in the bench's reset_fabric run"
+
+# Register read data bits that are 0 in every register: above bit 19 only the
+# identification word has ones, and it has zeros at these bits (Pechora-OFDM
+# interface, register map).
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]",
+         "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "no register of the map has a one at these bits; the bus keeps its full 32-bit width"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite: htrans[0] only tells SEQ from NONSEQ, which this slave treats alike (no bursts are special)"
+
+# ECO targets, from the size of the patch (Pechora-OFDM release 1.1, targets of the ECO)
+[[goal]]
+figure = "cells_added"
+max = 900
+
+[[goal]]
+figure = "cells_removed"
+max = 200
+
+[[goal]]
+figure = "cells_resized"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 50
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1600
