@@ -42,3 +42,4 @@ clean:
 -include tests/units/units.mk
 -include scripts/checks.mk
 -include scripts/views.mk
+-include eco/eco.mk

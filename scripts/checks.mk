@@ -25,8 +25,11 @@ own-check-approved:
 	cd $(CHECKS_ROOT) && APPROVED_LIST=$(APPROVED_LIST) DESIGN=$(FINAL_ODB) \
 		$(OPENROAD_TCL) scripts/check_approved.tcl
 
+# The RTL folder is that of release 1.0 unless a run names another.
+XCHECK_RTL ?= rtl
+
 own-check-xcheck:
-	cd $(CHECKS_ROOT) && python3 scripts/xcheck.py rtl
+	cd $(CHECKS_ROOT) && python3 scripts/xcheck.py $(XCHECK_RTL)
 	cd $(CHECKS_ROOT) && python3 scripts/xcheck.py $(FINAL_NETLIST)
 
 own-check-xcheck-synth:

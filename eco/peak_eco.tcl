@@ -1,0 +1,689 @@
+# Functional ECO of release 1.1 on the routed 1.0 database
+# ECO_PATCH (written by eco/cone_patch.py) gives the copied cones, the new
+# registers and the rewired endpoints. The result is the variant's
+# 6_1_fill.odb, which the 1.0 timing ECO stage then repairs.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_start.odb 6_0_start.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+source $::env(ECO_PATCH)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set clock_fanout_limit 8
+
+proc is_antenna { iterm } {
+  return [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]
+}
+
+proc signal_loads { net } {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![is_antenna $iterm] } {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc input_count { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr count
+    }
+  }
+  return $count
+}
+
+# combinational cells whose outputs drive nothing
+proc dead_cells { block } {
+  set dead {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if { [$master isBlock] || [$master isSequential] || [string match sg13g2_fill* $name]
+         || [string match sg13g2_antenna* $name] || [string match sg13g2_slgcp* $name] } {
+      continue
+    }
+    set outputs 0
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [signal_loads $net] > 0 } {
+        set used 1
+      }
+    }
+    if { $outputs > 0 && !$used } {
+      lappend dead $inst
+    }
+  }
+  return $dead
+}
+
+proc centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance { a b } {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc driver_iterm { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc find_inst { block name } {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    utl::error FLW 610 "the patch names $name, which the database does not hold"
+  }
+  return $inst
+}
+
+# what each instance and net was, to find the nets to route again
+proc snapshot { block } {
+  set state {}
+  foreach inst [$block getInsts] {
+    dict set state inst [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set state net [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+# start state
+set dead_before {}
+foreach inst [dead_cells $block] {
+  dict set dead_before [$inst getName] 1
+}
+utl::info FLW 601 "[dict size $dead_before] cells of the 1.0 database drive nothing and are left as they are"
+
+remove_fillers
+set before [snapshot $block]
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+}
+global_route -start_incremental
+
+# net references of the patch
+set new_nets {}
+set anchors {}
+set tie_uses {}
+
+proc reference_net { reference } {
+  global block new_nets
+  lassign $reference kind name pin
+  switch $kind {
+    new {
+      if { ![dict exists $new_nets $name] } {
+        dict set new_nets $name [odb::dbNet_create $block $name]
+      }
+      return [dict get $new_nets $name]
+    }
+    old {
+      set iterm [[find_inst $block $name] findITerm $pin]
+      set net [$iterm getNet]
+      if { $net eq "NULL" } {
+        set net [odb::dbNet_create $block "peak_eco_[string map {\\ {} [ _ ] _ $ _ . _} $name]_$pin"]
+        $iterm connect $net
+      }
+      return $net
+    }
+    port {
+      set net [[$block findBTerm $name] getNet]
+      # input ports feed one buffer, whose output the logic reads
+      set iterms [$net getITerms]
+      if { [llength $iterms] == 1 && [string match sg13g2_buf* [[[[lindex $iterms 0] getInst] getMaster] getName]] } {
+        set net [[[lindex $iterms 0] getInst] findITerm X]
+        set net [$net getNet]
+      }
+      return $net
+    }
+  }
+  utl::error FLW 611 "unknown reference $reference"
+}
+
+proc anchor_of { net } {
+  set driver [driver_iterm $net]
+  if { $driver eq "NULL" } {
+    return {}
+  }
+  return [centre [$driver getInst]]
+}
+
+proc connect_reference { inst pin reference } {
+  global tie_uses
+  set iterm [$inst findITerm $pin]
+  if { $iterm eq "NULL" } {
+    utl::error FLW 612 "[$inst getName] has no pin $pin"
+  }
+  if { [lindex $reference 0] eq "tie" } {
+    lappend tie_uses [list $inst $pin [lindex $reference 1]]
+    return
+  }
+  $iterm connect [reference_net $reference]
+}
+
+# copied cones
+set new_insts {}
+foreach cell $eco_cells {
+  lassign $cell name master connections
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  if { $inst eq "NULL" } {
+    utl::error FLW 613 "cannot create $name ($master)"
+  }
+  lappend new_insts $inst
+  foreach connection $connections {
+    connect_reference $inst [lindex $connection 0] [lrange $connection 1 end]
+  }
+}
+
+# new registers, as scan flip-flops; clock, reset and scan come after placement
+set new_flops {}
+foreach flop $eco_flops {
+  lassign $flop name master domain data output reset clock_key
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  if { $inst eq "NULL" } {
+    utl::error FLW 614 "cannot create $name ($master)"
+  }
+  lappend new_insts $inst
+  lappend new_flops [list $inst $domain $reset [dict get $eco_clock_peers $clock_key]]
+  connect_reference $inst D $data
+  connect_reference $inst Q $output
+  if { [lindex $reset 0] eq "tie" } {
+    connect_reference $inst RESET_B $reset
+  }
+}
+
+# A flip-flop behind a clock gate can only take one of that gate's few leaves,
+# so it is drawn toward them.
+set clock_anchor {}
+foreach entry $new_flops {
+  lassign $entry inst domain reset clock_peers
+  if { [llength $clock_peers] > 200 } {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach peer_name $clock_peers {
+    lassign [centre [find_inst $block $peer_name]] peer_x peer_y
+    incr x $peer_x
+    incr y $peer_y
+  }
+  dict set clock_anchor [$inst getName] [list [expr {$x / [llength $clock_peers]}] [expr {$y / [llength $clock_peers]}]]
+}
+
+# changed registers take their new data cone
+foreach change $eco_changed_registers {
+  lassign $change name data
+  set iterm [[find_inst $block $name] findITerm D]
+  $iterm disconnect
+  $iterm connect [reference_net $data]
+}
+
+# Changed outputs: the port's own buffers stay, and the first of them takes
+# the new cone in place of the old driver.
+foreach change $eco_changed_outputs {
+  lassign $change port data
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set load $bterm
+  while { 1 } {
+    set driver [driver_iterm $net]
+    if { $driver eq "NULL" } {
+      utl::error FLW 615 "no driver behind $port"
+    }
+    if { ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set load [[$driver getInst] findITerm A]
+    set net [$load getNet]
+  }
+  $load disconnect
+  $load connect [reference_net $data]
+}
+
+# Placement estimate: each new cell sits at the mean of what it connects to,
+# old drivers and old loads fixed, found by a few relaxation passes.
+set core [$block getCoreArea]
+set start [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+set position {}
+foreach inst $new_insts {
+  dict set position [$inst getName] $start
+}
+for { set pass 0 } { $pass < 40 } { incr pass } {
+  foreach inst $new_insts {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if { $other_inst eq $inst || [is_antenna $other] } {
+          continue
+        }
+        set other_name [$other_inst getName]
+        if { [dict exists $position $other_name] } {
+          set point [dict get $position $other_name]
+        } else {
+          # a wide old net counts only at its driver
+          if { ![$other isOutputSignal] && [llength [$net getITerms]] > 4 } {
+            continue
+          }
+          set point [centre $other_inst]
+        }
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+        incr count
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+        incr count
+      }
+    }
+    if { [dict exists $clock_anchor [$inst getName]] } {
+      lassign [dict get $clock_anchor [$inst getName]] anchor_x anchor_y
+      set x [expr {$x + 4 * $anchor_x}]
+      set y [expr {$y + 4 * $anchor_y}]
+      incr count 4
+    }
+    if { $count > 0 } {
+      dict set position [$inst getName] [list [expr {int($x / $count)}] [expr {int($y / $count)}]]
+    }
+  }
+}
+foreach inst $new_insts {
+  lassign [dict get $position [$inst getName]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# ties, one a pin, beside the cell they feed
+set tie_count 0
+foreach use $tie_uses {
+  lassign $use inst pin value
+  set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+  set output [expr {$value ? "L_HI" : "L_LO"}]
+  incr tie_count
+  set tie [odb::dbInst_create $block [$db findMaster $master] "peak_eco_tie$tie_count"]
+  set net [odb::dbNet_create $block "peak_eco_tie${tie_count}_net"]
+  [$tie findITerm $output] connect $net
+  [$inst findITerm $pin] connect $net
+  $tie setLocation {*}[centre $inst]
+  $tie setPlacementStatus PLACED
+  lappend new_insts $tie
+}
+
+# dead logic
+set removed {}
+while { 1 } {
+  set dead {}
+  foreach inst [dead_cells $block] {
+    if { ![dict exists $dead_before [$inst getName]] } {
+      lappend dead $inst
+    }
+  }
+  if { [llength $dead] == 0 } {
+    break
+  }
+  foreach inst $dead {
+    lappend removed "[$inst getName] [[$inst getMaster] getName]"
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend outputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    # the diodes of a removed net go with it
+    foreach net $outputs {
+      foreach iterm [$net getITerms] {
+        if { [is_antenna $iterm] } {
+          lappend removed "[[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]"
+          odb::dbInst_destroy [$iterm getInst]
+        }
+      }
+      if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+set stream [open $::env(REPORTS_DIR)/6_0_peak_removed.txt w]
+puts $stream [join $removed \n]
+close $stream
+utl::info FLW 603 "[llength $removed] cells left without a load removed"
+
+# legalization moves only the new cells
+detailed_placement
+# removed cells are gone from the list's names
+foreach name $locked {
+  set inst [$block findInst $name]
+  if { $inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Clock, reset and scan enable of each new flip-flop, once it is placed.
+# The clock comes from the nearest old flip-flop on the same clock net of the
+# patched netlist whose leaf has room for one more load, within
+# CLOCK_REACH_UM. The leaves around the output stage mostly hold seven or
+# eight sinks (fanout limit 8), so flip-flops with no such leaf in reach are
+# grouped by eight, and each group gets a leaf buffer of its own: a copy of the
+# nearest leaf driver, on that driver's input net, if the net has room.
+set clock_reach [expr {60 * 1000}]
+set groups {}
+set needy {}
+foreach entry $new_flops {
+  lassign $entry inst domain reset clock_peers
+  set here [centre $inst]
+  set best NULL
+  set best_distance 1e30
+  set near NULL
+  set near_distance 1e30
+  foreach peer_name $clock_peers {
+    set peer [find_inst $block $peer_name]
+    set gap [distance $here [centre $peer]]
+    if { $gap < $near_distance } {
+      set near $peer
+      set near_distance $gap
+    }
+    if { [input_count [[$peer findITerm CLK] getNet]] >= $clock_fanout_limit } {
+      continue
+    }
+    if { $gap < $best_distance } {
+      set best $peer
+      set best_distance $gap
+    }
+  }
+  if { $near eq "NULL" } {
+    utl::error FLW 616 "no old flip-flop shares the clock of [$inst getName]"
+  }
+  if { $best ne "NULL" && $best_distance <= $clock_reach } {
+    [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
+    utl::info FLW 602 [format "%s on %s (%.0f um away)" [$inst getName] [[[$best findITerm CLK] getNet] getName] \
+      [expr {$best_distance / 1000.0}]]
+  } else {
+    dict lappend needy [lindex $entry 3] $inst
+  }
+  [$inst findITerm SCE] connect [[$near findITerm SCE] getNet]
+  if { [lindex $reset 0] ne "tie" } {
+    set reset_best NULL
+    set reset_distance 1e30
+    foreach peer_name [lindex $reset 1] {
+      set peer [find_inst $block $peer_name]
+      set gap [distance $here [centre $peer]]
+      if { $gap < $reset_distance } {
+        set reset_best $peer
+        set reset_distance $gap
+      }
+    }
+    [$inst findITerm RESET_B] connect [[$reset_best findITerm RESET_B] getNet]
+  }
+  set unit [lindex [split [$inst getName] .] 0]
+  dict lappend groups "$unit $domain" [list $inst $clock_peers]
+}
+
+# new leaves
+set leaf_count 0
+set new_leaves {}
+dict for {clock_peers members} $needy {
+  set drivers {}
+  foreach peer_name $clock_peers {
+    set driver [driver_iterm [[[find_inst $block $peer_name] findITerm CLK] getNet]]
+    if { $driver ne "NULL" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]] } {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  while { [llength $members] > 0 } {
+    # the first flip-flop and its seven nearest
+    set seed [lindex $members 0]
+    set ranked {}
+    foreach inst $members {
+      lappend ranked [list [distance [centre $seed] [centre $inst]] $inst]
+    }
+    set cluster {}
+    foreach pair [lrange [lsort -real -index 0 $ranked] 0 [expr {$clock_fanout_limit - 1}]] {
+      lappend cluster [lindex $pair 1]
+    }
+    set rest {}
+    foreach inst $members {
+      if { [lsearch -exact $cluster $inst] < 0 } {
+        lappend rest $inst
+      }
+    }
+    set members $rest
+    set x 0
+    set y 0
+    foreach inst $cluster {
+      incr x [lindex [centre $inst] 0]
+      incr y [lindex [centre $inst] 1]
+    }
+    set point [list [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]]
+
+    set source NULL
+    set source_distance 1e30
+    dict for {name driver} $drivers {
+      set input [[$driver findITerm A] getNet]
+      if { [input_count $input] >= $clock_fanout_limit } {
+        continue
+      }
+      set gap [distance $point [centre $driver]]
+      if { $gap < $source_distance } {
+        set source $driver
+        set source_distance $gap
+      }
+    }
+    if { $source eq "NULL" } {
+      utl::error FLW 618 "no clock net with room for a new leaf near [$seed getName]"
+    }
+    incr leaf_count
+    set buffer [odb::dbInst_create $block [$source getMaster] "peak_eco_clkbuf$leaf_count"]
+    set leaf [odb::dbNet_create $block "peak_eco_clknet$leaf_count"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect [[$source findITerm A] getNet]
+    [$buffer findITerm X] connect $leaf
+    foreach inst $cluster {
+      [$inst findITerm CLK] connect $leaf
+    }
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+    lappend new_leaves $buffer
+    lappend new_insts $buffer
+    utl::info FLW 607 [format "%s drives %d new flip-flops, on %s (its driver %.0f um away)" [$buffer getName] \
+      [llength $cluster] [[[$source findITerm A] getNet] getName] [expr {$source_distance / 1000.0}]]
+  }
+}
+
+# the new leaf buffers are legalized alone
+if { [llength $new_leaves] > 0 } {
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_leaves $inst] < 0 } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Scan: each group of new flip-flops goes into the chain in front of the
+# nearest old flip-flop of its clock, ordered by location. That flip-flop
+# must not be a chain's first, so no chain end moves.
+set chain_report {}
+dict for {key members} $groups {
+  set peers {}
+  set group_centre {0 0}
+  foreach member $members {
+    lassign $member inst clock_peers
+    foreach peer $clock_peers {
+      dict set peers $peer 1
+    }
+    set group_centre [list [expr {[lindex $group_centre 0] + [lindex [centre $inst] 0]}] \
+                           [expr {[lindex $group_centre 1] + [lindex [centre $inst] 1]}]]
+  }
+  set group_centre [list [expr {[lindex $group_centre 0] / [llength $members]}] \
+                         [expr {[lindex $group_centre 1] / [llength $members]}]]
+  set next NULL
+  set next_distance 1e30
+  foreach peer_name [dict keys $peers] {
+    set peer [find_inst $block $peer_name]
+    set scan_net [[$peer findITerm SCD] getNet]
+    if { $scan_net eq "NULL" || [llength [$scan_net getBTerms]] > 0 } {
+      continue
+    }
+    set driver [driver_iterm $scan_net]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set first 0
+    while { $driver ne "NULL" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]] } {
+      set upstream [[[$driver getInst] findITerm A] getNet]
+      if { [llength [$upstream getBTerms]] > 0 } {
+        set first 1
+        break
+      }
+      set driver [driver_iterm $upstream]
+    }
+    if { $first } {
+      continue
+    }
+    set gap [distance $group_centre [centre $peer]]
+    if { $gap < $next_distance } {
+      set next $peer
+      set next_distance $gap
+    }
+  }
+  if { $next eq "NULL" } {
+    utl::error FLW 617 "no place in a chain for the group $key"
+  }
+
+  # nearest-neighbour order, ending at the old flip-flop
+  set remaining {}
+  foreach member $members {
+    lappend remaining [lindex $member 0]
+  }
+  set order {}
+  set point [centre $next]
+  while { [llength $remaining] > 0 } {
+    set best_index 0
+    set best_distance 1e30
+    for { set index 0 } { $index < [llength $remaining] } { incr index } {
+      set gap [distance $point [centre [lindex $remaining $index]]]
+      if { $gap < $best_distance } {
+        set best_index $index
+        set best_distance $gap
+      }
+    }
+    set inst [lindex $remaining $best_index]
+    set remaining [lreplace $remaining $best_index $best_index]
+    set order [linsert $order 0 $inst]
+    set point [centre $inst]
+  }
+
+  set scan_iterm [$next findITerm SCD]
+  set upstream [$scan_iterm getNet]
+  $scan_iterm disconnect
+  foreach inst $order {
+    [$inst findITerm SCD] connect $upstream
+    set upstream [[$inst findITerm Q] getNet]
+  }
+  $scan_iterm connect $upstream
+  lappend chain_report "$key: [llength $order] flip-flops in front of [$next getName]"
+  utl::info FLW 604 "$key: [llength $order] flip-flops in front of [$next getName]"
+}
+set stream [open $::env(REPORTS_DIR)/6_0_peak_scan.txt w]
+puts $stream [join $chain_report \n]
+close $stream
+
+# nets whose pins changed or moved lose their wires
+set after [snapshot $block]
+set changed {}
+dict for {name was} [dict get $after inst] {
+  if { ![dict exists $before inst $name] || [dict get $before inst $name] ne $was } {
+    dict set changed $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $before net $name] || [dict get $before net $name] ne [dict get $after net $name]}]
+  if { !$touched } {
+    foreach iterm [$net getITerms] {
+      if { [dict exists $changed [[$iterm getInst] getName]] } {
+        set touched 1
+        break
+      }
+    }
+  }
+  if { $touched } {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+utl::info FLW 605 "[llength $new_insts] cells added, [llength $removed] removed, [dict size $changed] new or moved; $rerouted nets to route"
+global_connect
+global_route -end_incremental
+
+set drc_report $::env(REPORTS_DIR)/5_route_drc_peak.rpt
+set route_args [list -output_drc $drc_report -verbose 1]
+if { [info exists ::env(OR_SEED)] } {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+for { set pass 0 } { $pass < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] } { incr pass } {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+set stream [open $drc_report]
+set violations [regexp -all {violation type:} [read $stream]]
+close $stream
+if { $violations > 0 } {
+  utl::error FLW 606 "$violations routing violations remain, see $drc_report"
+}
+
+set_placement_padding -global -left 0 -right 0
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
