@@ -439,3 +439,63 @@ What sign-off did not check
   run once by hand, not a check that ``make signoff`` runs.
 * The chip's timing: the block is signed off with its own port budgets and a
   driver and load of its own at each port.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one read-only register, ``PEAK`` at 0x034, which holds the
+largest max(\|I\|, \|Q\|) of the samples sent in the last output period that
+has ended, and ``ID`` then reads 0x504F4632 instead of 0x504F4631
+(Pechora-OFDM interface, registers). Software can tell the two releases
+apart by ``ID``. On release 1.0 a read of 0x034 gets an ERROR response. The
+register is made as a functional ECO on the routed database of release 1.0,
+so the new cells and wires lie inside the block, and the outline, the pins
+and the power grid stay as they were. The figures in the sections above are
+those of release 1.0.
+
+.. table:: Release 1.1 against release 1.0, as the chip sees it
+
+   =============================== ===============================================================
+   item                            release 1.1
+   =============================== ===============================================================
+   register map                    ``PEAK`` at 0x034 added, ``ID`` reads 0x504F4632
+   GDS                             new file with a new SHA-256, changed inside the block only
+   netlists                        new files, written from the ECO's database
+   Liberty models                  new files, written from the ECO's database with the parasitics
+                                   of the release 1.1 sign-off run, so their arcs can differ
+   SPEF                            new files, sign-off's extraction of the ECO's layout
+   hand-off SDC                    the same constraints in both modes, with the reference pins of
+                                   the port delays found again on the new layout
+   LEF abstract                    unchanged: size, origin, class, every pin with its direction,
+                                   use, layer and shape, the supply straps and the obstructions
+   supplies, clocks, port budgets  unchanged, and so are the modes and the feed points of the IR
+                                   analysis
+   =============================== ===============================================================
+
+The views of release 1.1 are in ``build/eco/handoff/``, with the same file
+names as those of release 1.0. ``make eco-views`` writes them from the ECO's
+``6_final.odb`` and ``6_final.gds`` in
+``build/eco/flow/results/ihp-sg13g2/pechora_ofdm/peak`` and from the
+parasitics of the release 1.1 sign-off run in
+``build/signoff/pechora_ofdm_1_1``, and reads each one back as for release
+1.0. ``make eco-views-check`` then times every port through the models and
+through the flat netlist and fails on a difference over 20 ps. The Liberty
+cell and the netlist module are called ``pechora_ofdm`` in both releases, so
+the chip must take all of its views from one release's folder.
+
+``make eco-lef-compare`` checks that the abstract has not changed. It reads
+``build/handoff/pechora_ofdm.lef`` of release 1.0 and
+``build/eco/handoff/pechora_ofdm.lef`` of release 1.1 with
+``eco/compare_lef.py`` and writes ``build/eco/handoff/lef_compare.rpt``,
+with one line for each item that says whether it is equal or differs. It
+fails when the header or the macro's name, size, origin, class, foreign
+cell, site or symmetry differ, when a pin is
+added, removed or differs in direction, use, layer or shape, when a supply
+strap differs, or when an obstruction differs. A line it cannot read also
+fails it. The antenna areas of a pin follow the cells behind it inside the
+block, so the report lists every pin whose areas changed, and these do not
+fail the comparison. A chip that ran its antenna check with the abstract of
+release 1.0 should run it again for the pins listed. ``make
+eco-lef-compare-bad`` shows that the comparison fails on a copy of the
+release 1.0 abstract in which ``enc_valid`` has moved 0.84 um along the west
+edge, written by ``tests/cases/lef_pin_moved.py``.

@@ -1,10 +1,19 @@
 # Hand-off views of the routed block
 
 VIEWS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-HANDOFF = $(VIEWS_ROOT)/build/handoff
+
+# layout, sign-off run and output folder
+# The defaults are release 1.0's. eco/views.mk sets them for release 1.1.
+HANDOFF ?= $(VIEWS_ROOT)/build/handoff
+VIEWS_LAYOUT ?= $(SIGNOFF_LAYOUT)
+VIEWS_LAYOUT_TARGET ?= eco
+VIEWS_SIGNOFF_CONFIG ?= signoff/pechora_ofdm.toml
+VIEWS_SIGNOFF_LAYOUT ?= $(SIGNOFF_LAYOUT_ARG)
+VIEWS_EXTRACTION_RUN ?= $(VIEWS_ROOT)/build/signoff/views
+VIEWS_EXTRACTION_LOG ?= $(VIEWS_ROOT)/build/signoff-views.log
 VIEWS_LOGS = $(HANDOFF)/logs
-VIEWS_ODB = $(SIGNOFF_LAYOUT)/6_final.odb
-VIEWS_GDS = $(SIGNOFF_LAYOUT)/6_final.gds
+VIEWS_ODB = $(VIEWS_LAYOUT)/6_final.odb
+VIEWS_GDS = $(VIEWS_LAYOUT)/6_final.gds
 VIEWS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # scripts/views_libraries.tcl takes the standard-cell Liberty from the flow platform
 FLOW_HOME ?= /opt/orfs/flow
@@ -26,7 +35,7 @@ VIEWS_JOBS ?= 4
 # missing, make views runs sign-off's parasitics check alone into a folder of its
 # own, which exports the same files.
 VIEWS_SIGNOFF_FRESH = $(shell test $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef -nt $(VIEWS_ODB) 2>/dev/null && echo yes)
-VIEWS_SIGNOFF ?= $(if $(VIEWS_SIGNOFF_FRESH),$(SIGNOFF_OUT),$(VIEWS_ROOT)/build/signoff/views)
+VIEWS_SIGNOFF ?= $(if $(VIEWS_SIGNOFF_FRESH),$(SIGNOFF_OUT),$(VIEWS_EXTRACTION_RUN))
 
 .PHONY: views views-parasitics views-files views-check views-check-bad
 
@@ -35,7 +44,7 @@ VIEWS_SIGNOFF ?= $(if $(VIEWS_SIGNOFF_FRESH),$(SIGNOFF_OUT),$(VIEWS_ROOT)/build/
 # the GDS again, with a new date in its header, every time its finish stage is
 # called, so the flow runs only where no GDS exists yet: the hand-off GDS must
 # be the very file that sign-off checked.
-views: $(if $(wildcard $(VIEWS_GDS)),,eco)
+views: $(if $(wildcard $(VIEWS_GDS)),,$(VIEWS_LAYOUT_TARGET))
 	$(MAKE) --no-print-directory views-parasitics
 	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views-files
 
@@ -46,9 +55,9 @@ views-parasitics:
 		[ $(VIEWS_SIGNOFF)/parasitics/slow_1p08V_125C.spef -nt $(VIEWS_ODB) ]; then \
 		echo "parasitics from $(VIEWS_SIGNOFF)"; \
 	else \
-		cd $(VIEWS_ROOT) && signoff run signoff/pechora_ofdm.toml $(SIGNOFF_LAYOUT_ARG) --only parasitics -j 4 \
-			--out $(VIEWS_SIGNOFF) > $(VIEWS_ROOT)/build/signoff-views.log 2>&1; \
-		tail -n 3 $(VIEWS_ROOT)/build/signoff-views.log; \
+		cd $(VIEWS_ROOT) && signoff run $(VIEWS_SIGNOFF_CONFIG) $(VIEWS_SIGNOFF_LAYOUT) --only parasitics -j 4 \
+			--out $(VIEWS_SIGNOFF) > $(VIEWS_EXTRACTION_LOG) 2>&1; \
+		tail -n 3 $(VIEWS_EXTRACTION_LOG); \
 		for corner in $(VIEWS_CORNERS); do \
 			[ -f $(VIEWS_SIGNOFF)/parasitics/$$corner.spef ] || { echo "FAIL: sign-off wrote no $$corner.spef"; exit 1; }; \
 		done; \
