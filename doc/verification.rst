@@ -258,3 +258,129 @@ runs pass ``+verilator+rand+reset``, so every variable starts at 0. A run of
 all ones, and with ``+verilator+rand+reset+2`` and ``+verilator+seed+N`` from a
 random start. ``make vectors`` writes the vectors again after a change to the
 model or to the stimulus.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only ``PEAK`` register at 0x034 and changes ``ID``
+to 0x504F4632. It is made as an ECO, so the model and bench changes are
+patches in ``eco/`` (``model.patch`` and ``bench.patch``) that ``make
+eco-source`` applies to the copy in ``build/eco/src`` together with the RTL
+change. The committed bench and vectors above stay those of release 1.0.
+``make eco-vectors`` then runs the patched generator in the copy and writes
+the 1.1 vectors into ``build/eco/src/tests/cases``, which the patched bench
+reads (the runs start from the project root). Every run of the 1.1 bench
+needs that step first, sign-off of ``signoff/pechora_ofdm_1_1.toml``
+included, because a fresh copy holds no ``NAME.peaks.hex``.
+
+The model gives each output period its ``PEAK``: the largest max(\|I\|,
+\|Q\|) over the period's samples, as a 16-bit unsigned number, so a component
+of -32,768 gives 0x8000, and 0 for a zero period. The generator checks this
+on a few hand-made words before it writes ``NAME.peaks.hex``, one value per
+record of ``NAME.periods.hex``. A period that a cut-off shortens has no fixed
+value, since how many of its samples leave depends on the bench's
+``iq_ready``. For such a period the bench takes the largest magnitude of the
+model's samples that actually left.
+
+The bench keeps the end time and expected ``PEAK`` of every period that ends.
+A read is compared with the value of the last period that ended at least 16
+fabric cycles before it. A period that ended between 3 edges and 16 cycles
+before the read may show too. The specification gives the lag as about 12
+fabric cycles, and we allow 16. Within 16 cycles of a fabric reset 0 is also
+accepted.
+
+.. table:: PEAK reads
+
+   ============== ==========================================================================
+   run            reads
+   ============== ==========================================================================
+   workload       after the zero period and after each of the two symbols
+   qam16, qam64,  before every strobe that queues a computed symbol, so after each symbol
+   iterations     period, and once after the last symbol
+   backpressure   after every symbol period, while a paced period drains, after the cut
+                  period (its peak over the 306 samples it sent, 0x08AD, against 0x0B59 for
+                  the whole symbol), after the burst of 64 strobes, and in three added
+                  cases: a period cut while the last sample of the period before still
+                  waits, once on ``iq_data`` and once in the skid, where ``PEAK`` must read
+                  0, and a period cut with ``iq_ready`` high, which ends at the cut-off
+                  (210 samples sent)
+   reset_core     before, during and in the first cycle after each of the two core resets,
+                  after the status crossing has run (0), and after the periods that follow
+   reset_fabric   before the second fabric reset, in the first cycle after it (0), after the
+                  next status capture, and at the end
+   ahb            reset value, ERROR for a write, a halfword read and a misaligned read of
+                  ``PEAK``, and for 0x038, which stays unmapped
+   levels, frames once at the end of the compared periods
+   idle
+   ============== ==========================================================================
+
+Every run that reads ``PEAK`` also fails if none of its reads saw a value
+other than 0.
+
+The resets follow the ``PEAK`` cases of the interface document. In
+``reset_core`` we read ``PEAK`` during each core reset and expect the value
+from before it. The first cycle after a core reset is taken as the fabric
+cycle whose address phase is sampled at the first fabric edge after the third
+core edge that follows the rise of ``core_rst_n``. The bench reads ``PEAK``
+and ``ID`` back to back there, ``PEAK`` first after the first reset and
+``ID`` first after the second. Both must complete without a wait state, and
+``PEAK`` may read the old value or 0. In ``reset_fabric`` the second fabric
+reset is timed from the draining period, so that the period ends while the
+fabric is in reset. A ``PEAK`` read and an ``ID`` read are captured in the
+first cycle after ``fabric_rst_n`` rises. ``PEAK`` must read 0 after the
+wait states, and the period's value must show after the next status
+capture. The first fabric reset still has ``THRESHOLD`` in its first cycle,
+as in release 1.0.
+
+Two points of the specification were read as follows. A period whose last
+samples wait in the output register or the skid has been read out, so a
+strobe that comes then starts no cut-off of it, and its last sample is never
+dropped. The RTL agrees. No input drives a sample to -32,768 at the ports, so
+the 0x8000 case is checked in the model only.
+
+Mutants on release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant and coverage checks were run on the patched copy on
+2026-12-23 with ``signoff run signoff/pechora_ofdm_1_1.toml --only
+mutants,coverage -j 4``. Both passed. Lines reached 99.0% and branches 97.9%.
+With the default seed the draw has one mutant in the new logic (the cut-off
+mark in ``output_stage``), and ``backpressure`` catches it. To draw more of the
+new logic we also ran seeds 2 and 3 (``--seed N``). Seed 2 draws three
+mutants in it, and the bench catches two. The third led to the skid case
+above and survives it too, for the reason in the table. Seed 3 was run before
+the skid and ``iq_ready``-high cases were added and draws nothing in the new
+logic.
+
+.. table:: Mutants on release 1.1
+
+   ======= =============== ================= =====================================
+   seed    all modules     control logic     in the new logic
+   ======= =============== ================= =====================================
+   default 27 of 30 (90%)  15 of 20 (75%)    1 drawn, 1 caught
+   2       27 of 30 (90%)  17 of 20 (85%)    3 drawn, 2 caught
+   3       25 of 30 (83%)  17 of 20 (85%)    none drawn
+   ======= =============== ================= =====================================
+
+The survivors of the default seed are those of release 1.0 in the table of
+survivors above. Seed 3 falls under the bar of 85% with survivors in the
+interleaver, mapper, configuration crossing, reset synchronizer and
+transform engine, all outside the new logic.
+
+.. table:: Survivor in the new logic that the ports cannot show
+
+   =================================== =======================================================
+   mutant                              why no port shows it
+   =================================== =======================================================
+   ``skid_previous_period`` stuck at 0 The cut-off then marks the sample on ``iq_data`` as the
+   in ``previous_in_skid``             cut period's last, and ``PEAK`` ends up with the
+   (``output_stage``)                  magnitude of the sample in the skid instead of 0. That
+                                       sample is always sample 1,079 of a period,
+                                       taper(y[1023], 6), which is 0 unless \|y[1023]\| is at
+                                       least 2,731. It is 0 in all 32 symbols of the
+                                       backpressure frame.
+   =================================== =======================================================
+
+One branch of the new logic stays unreached: a cut-off in the very cycle that
+transfers the last sample of the period before. The bench cannot place a
+transfer on that cycle from the ports.

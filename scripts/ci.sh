@@ -46,6 +46,10 @@ step generated bash -c 'python3 scripts/gen_tables.py && python3 model/gen_cases
 step units make units
 step signoff-rtl signoff run signoff/pechora_ofdm.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-rtl
 
+# release 1.1: the patched copy of the RTL, model and bench
+step eco-source make eco-vectors
+step signoff-rtl-1_1 signoff run signoff/pechora_ofdm_1_1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-rtl-1_1
+
 wait "$flow_job"
 echo "== place"
 if [ "$(cat "$LOGS/place.status")" = 0 ]; then
