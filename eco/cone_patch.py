@@ -170,10 +170,19 @@ def main():
             else:
                 leaves[current] = leaves.get(current, 0) + 1
 
+    # Each copied gate belongs to the unit of the first endpoint whose cone
+    # holds it, which places it (a changed output belongs to the registers).
+    cell_unit = {}
     for name in new_flops + changed_flops:
+        before = set(cone_cells)
         trace(new_cells[name][1]["D"])
+        for cell in cone_cells - before:
+            cell_unit[cell] = name.split(".")[0]
     for port in changed_outputs:
+        before = set(cone_cells)
         trace(port)
+        for cell in cone_cells - before:
+            cell_unit[cell] = "u_registers"
 
     # net references of the copy
     new_nets = {}
@@ -262,6 +271,12 @@ def main():
     lines.append("set eco_clock_peers {")
     for key, peers in clock_lists.values():
         lines.append(f"  {key} {{{' '.join(tcl_word(db_name(peer)) for peer in peers)}}}")
+    lines.append("}")
+    lines.append("set eco_cell_units {")
+    for name in sorted(cone_cells):
+        lines.append(f"  {tcl_word(args.prefix + name.strip('_'))} {cell_unit[name]}")
+    for name in new_flops:
+        lines.append(f"  {tcl_word(db_name(name))} {name.split('.')[0]}")
     lines.append("}")
     lines.append("set eco_changed_registers {")
     for name in changed_flops:

@@ -267,8 +267,36 @@ foreach change $eco_changed_outputs {
   $load connect [reference_net $data]
 }
 
+# Unit anchors: the output register for the output stage, the old status
+# holding registers for the crossing, and the bus registers for the read
+# multiplexer. Without them the copied logic settled halfway between units a
+# millimetre apart, and the first 1.1 run started its repair at -5.6 ns.
+set anchor_patterns {u_output {u_output.iq_data*} u_config {u_config.status_hold*} u_registers {u_registers.*}}
+set unit_anchor {}
+dict for {unit pattern} $anchor_patterns {
+  set x 0
+  set y 0
+  set count 0
+  foreach inst [$block getInsts] {
+    if { [string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]
+         && ![string match peak_eco* [$inst getName]] && [lsearch -exact $new_insts $inst] < 0 } {
+      lassign [centre $inst] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 619 "no old register matches $pattern"
+  }
+  dict set unit_anchor $unit [list [expr {$x / $count}] [expr {$y / $count}]]
+  utl::info FLW 608 [format "anchor of %s at (%.0f, %.0f) um, from %d registers" $unit \
+    [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}] $count]
+}
+
 # Placement estimate: each new cell sits at the mean of what it connects to,
-# old drivers and old loads fixed, found by a few relaxation passes.
+# old drivers and old loads fixed, and of its unit's anchor, which counts as
+# much as all the rest, found by a few relaxation passes.
 set core [$block getCoreArea]
 set start [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 set position {}
@@ -310,6 +338,13 @@ for { set pass 0 } { $pass < 40 } { incr pass } {
         set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
         incr count
       }
+    }
+    set unit [dict get $eco_cell_units [$inst getName]]
+    if { $count > 0 } {
+      lassign [dict get $unit_anchor $unit] anchor_x anchor_y
+      set x [expr {$x + $count * $anchor_x}]
+      set y [expr {$y + $count * $anchor_y}]
+      set count [expr {2 * $count}]
     }
     if { [dict exists $clock_anchor [$inst getName]] } {
       lassign [dict get $clock_anchor [$inst getName]] anchor_x anchor_y
