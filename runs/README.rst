@@ -48,4 +48,8 @@ rtl_freeze.rst declares the RTL freeze and the outline of the frozen netlist.
    F14   d1e7db2 detailed route   n/a        n/a         n/a      0     n/a   as F13 to global route, stopped release.rst
                                                                               for the ECO change
    F15   955092c ECO, sign-off    +0.762     0.00        +0.066   0     0     SIGNOFF PASS, release 1.0       release.rst
+   G1    8db25f8 detailed route   n/a        n/a         n/a      n/a   n/a   1.1 patch, clock leaves up to   release_1_1.rst
+                                                                              709 um away, stopped
+   G2    8db25f8 ECO round 2      -3.565     -109.326    +0.047   n/a   0     1.1 patch without unit anchors, release_1_1.rst
+                                                                              RSZ-0074 in round 2
    ===== ======= ================ ========== =========== ======== ===== ===== =============================== =====================
