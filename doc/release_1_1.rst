@@ -87,9 +87,13 @@ run by ``make eco-layout``:
    leaf buffer: a copy of the nearest leaf driver, on that driver's input
    net where it has room. The SRAM clock pins and their taps are not
    touched, and the SRAM clock lead check runs again on the result.
-5. New cells start at the centre of the pins they connect to and are
-   legalized by the detailed placer with every old cell locked. The fillers
-   are removed before and placed again after.
+5. New cells start at the mean of the pins they connect to and of their
+   unit's anchor (the output register for the output stage, the old status
+   holding registers for the crossing, the bus registers for the read
+   multiplexer), and are legalized by the detailed placer with every old
+   cell locked. Without the anchors the output stage's new logic settled
+   between units a millimetre apart (run G2). The fillers are removed
+   before and placed again after.
 6. Routing is incremental: global routing starts incrementally, the wires of
    every net whose pins changed or moved are destroyed, global routing ends
    incrementally, and the detailed router routes what changed. Repair of
