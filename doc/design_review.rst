@@ -7,7 +7,8 @@ second reading of the plan, again by working cases, added R10 to R14. Rows
 R15 to R19 are faults that the project found in its own work. Rows R20 to
 R23 come from a review of the release 1.1 change (the PEAK register and its
 ECO on the routed 1.0 database) by a reviewer who had no part in it and was
-given the requirements and the change plan. Each row names
+given the requirements and the change plan, and R24 from the first layout
+of that change. Each row names
 the failing case, its severity, the fix, and the test or run that covers it.
 The bench runs are named as ``+test=NAME`` (see the verification plan,
 Pechora-OFDM verification).
@@ -230,7 +231,9 @@ Pechora-OFDM verification).
      - The interface gives only the value from before the reset for that
        read, and says when 0 appears.
      - ``+test=reset_core`` reads ``PEAK`` in the first fabric cycle after
-       the core reset ends.
+       the core reset ends. The bench was written before this fix and still
+       accepts the old value or 0 there, so a netlist that clears the fabric
+       copy on a core reset would pass it. Tightening that check is open.
    * - R23
      - The change plan said that ``iq_ready`` reaches the enables of 35 new
        registers. It reaches 34 (not ``skid_last``), through up to eight
@@ -244,3 +247,16 @@ Pechora-OFDM verification).
        wire from the east edge and setup.
      - Sign-off's setup check of release 1.1 in the ``func`` mode at the
        slow corner.
+   * - R24
+     - Found by run G3, not by the review: the change takes the magnitude
+       of the sample on ``iq_data``, compares \|I\| with \|Q\| and the
+       result with the running maximum in the cycle after the output
+       register loads, 34 gates deep in the copied netlist. It meets with
+       ideal wires, but placed and routed as an ECO it read -12.733 ns.
+     - high
+     - Open. A register for the sample's magnitude, loaded with the output
+       register, halves the path. It changes the plan and gets the same
+       review before it is made.
+     - Not yet covered: the timing ECO stage and sign-off's setup check of
+       release 1.1.
+

@@ -472,8 +472,11 @@ those of release 1.0.
                                    analysis
    =============================== ===============================================================
 
-The views of release 1.1 are in ``build/eco/handoff/``, with the same file
-names as those of release 1.0. ``make eco-views`` writes them from the ECO's
+Release 1.1 is not signed off yet (Pechora-OFDM release 1.1, status), so
+its views have not been written from a 1.1 layout. The make targets below
+were tried with the 1.0 layout standing in, where every view read back and
+matched the 1.0 views byte for byte. The views of release 1.1 go to
+``build/eco/handoff/``, with the same file names as those of release 1.0. ``make eco-views`` writes them from the ECO's
 ``6_final.odb`` and ``6_final.gds`` in
 ``build/eco/flow/results/ihp-sg13g2/pechora_ofdm/peak`` and from the
 parasitics of the release 1.1 sign-off run in

@@ -20,19 +20,18 @@ Logic change
 
 .. table:: New and changed registers
 
-   ========================= ===== ========== ======================================================
-   register                  bits  clock      function
-   ========================= ===== ========== ======================================================
-   ``u_output.peak_running`` 16    core_clk   largest magnitude of the period so far
-   ``u_output.period_peak``  16    core_clk   the core's PEAK value
-   ``u_output.iq_last``      1     core_clk   the sample on ``iq_data`` ends its period
-   ``u_output.skid_last``    1     core_clk   the sample in the skid ends its period (skid clock)
-   ``u_output.empty_pending`` 1    core_clk   a cut period that sent nothing ends with the next last
-                                              sample
-   ``u_config.status_hold``  16    core_clk   the peak in the status holding registers, bits 100:85
-   ``u_config.status_peak``  16    fabric_clk the fabric copy that the bus reads
-   ``u_registers.data_error`` 1    fabric_clk changed: 0x034 is now mapped
-   ========================= ===== ========== ======================================================
+   ============================ ===== ========== ==============================================================
+   register                     bits  clock      function
+   ============================ ===== ========== ==============================================================
+   ``u_output.peak_running``    16    core_clk   largest magnitude of the period so far
+   ``u_output.period_peak``     16    core_clk   the core's PEAK value
+   ``u_output.iq_last``         1     core_clk   the sample on ``iq_data`` ends its period
+   ``u_output.skid_last``       1     core_clk   the sample in the skid ends its period (skid clock)
+   ``u_output.empty_pending``   1     core_clk   a cut period that sent nothing ends with the next last sample
+   ``u_config.status_hold``     16    core_clk   the peak in the status holding registers, bits 100:85
+   ``u_config.status_peak``     16    fabric_clk the fabric copy that the bus reads
+   ``u_registers.data_error``   1     fabric_clk changed: 0x034 is now mapped
+   ============================ ===== ========== ==============================================================
 
 The 67 new flip-flops all have asynchronous resets except the status holding
 bits and ``skid_last``, which, like the registers beside them, need none.
@@ -142,4 +141,20 @@ of that.
    ``cells_moved``   50      old cells are locked in the patch; only resized ones move
    ``nets_rerouted`` 1,600   1,033 from the patch, the rest from repair
    ================= ======= =========================================================
+
+Status
+------
+
+The patch routes clean and keeps the function: sign-off's equivalence
+check against the resynthesized RTL and its frozen check passed on the
+patched database of runs G2 and G3. Timing does not close. On run G3 the
+timing ECO stage started from -12.733 ns of setup at the slow corner,
+on the path from the output register through the magnitude and both
+compares into ``period_peak`` (34 gates, spread by the legalizer over up to
+132 um). The 1.1 sign-off run, the 1.1 views and the LEF comparison on a 1.1
+layout are therefore not done, and the targets above are not yet measured.
+The fixes are in the record of the runs (Pechora-OFDM runs, release 1.1):
+a register for the sample magnitude in the RTL, which changes the plan and
+needs its review, and placement and repair of the copied cells before the
+detailed route.
 

@@ -10,6 +10,8 @@ on, WNS and hold are sign-off's (slow corner with maximum RC for setup, fast
 corner with minimum RC for hold), on parasitics extracted from the routed
 layout; ovfl is global-route overflow and DRC the detailed router's count.
 rtl_freeze.rst declares the RTL freeze and the outline of the frozen netlist.
+The G runs of release 1.1 give the timing ECO stage's own figures (its
+extraction at sign-off's corners), since none reached sign-off.
 
 .. table:: Runs
 
@@ -52,4 +54,7 @@ rtl_freeze.rst declares the RTL freeze and the outline of the frozen netlist.
                                                                               709 um away, stopped
    G2    8db25f8 ECO round 2      -3.565     -109.326    +0.047   n/a   0     1.1 patch without unit anchors, release_1_1.rst
                                                                               RSZ-0074 in round 2
+   G3    4d545d3 ECO round 1      -12.733    -380.508    +0.020   n/a   0     1.1 patch with unit anchors,    release_1_1.rst
+                                                                              before the timing ECO; equiv
+                                                                              and frozen pass
    ===== ======= ================ ========== =========== ======== ===== ===== =============================== =====================
