@@ -90,8 +90,9 @@ Two causes add up. The anchor put 750 cells on one point, and the
 legalizer spread them over up to 132 um in whatever order it met them, so
 neighbours in the logic are not neighbours on the die. And the RTL asks for
 the magnitude and both compares in one cycle after the output register,
-which meets with ideal wires (+1.4 ns in the same run with no parasitics)
-but leaves nothing for wire. The timing ECO's first round went on from
+which meets with ideal wires (the same kind of timing run with no wire
+parasitics read +1.42 ns for the whole block on G2's patched database) but
+leaves nothing for wire. The timing ECO's first round went on from
 there.
 
 What follows from G3
