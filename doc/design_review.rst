@@ -254,9 +254,17 @@ Pechora-OFDM verification).
        register loads, 34 gates deep in the copied netlist. It meets with
        ideal wires, but placed and routed as an ECO it read -12.733 ns.
      - high
-     - Open. A register for the sample's magnitude, loaded with the output
-       register, halves the path. It changes the plan and gets the same
-       review before it is made.
-     - Not yet covered: the timing ECO stage and sign-off's setup check of
-       release 1.1.
+     - The accounting runs in two stages. The first registers the
+       magnitude of the sample transferred in a cycle (0 when none is), and
+       whether the cycle ends the period and with a peak of 0. The second
+       compares that magnitude with the running maximum and loads
+       ``period_peak`` one core cycle later. The absolute values and the
+       compare are then in different cycles, and ``iq_ready`` reaches the
+       first stage through one gate level. A magnitude register loaded
+       with the output register was rejected, because its cone would start
+       at the FIFO read multiplexer. PEAK reads the same values, one core
+       cycle later (specification, output peak; interface, PEAK cases).
+     - ``+test=backpressure``, ``+test=reset_core`` and the other PEAK runs
+       of the 1.1 bench on the changed RTL; the setup check of the 1.1
+       sign-off run.
 

@@ -165,8 +165,9 @@ PEAK holds the largest magnitude max(\|I\|, \|Q\|) of the samples
 transferred on the up-converter link in the last output period that has
 ended, cyclic prefix and taper included, as the specification defines it
 (0x8000 for a component of -32,768, 0 for a zero period). The core takes the
-value at the rising edge that transfers the period's last sample, or at the
-cut-off for a cut period whose sent samples have all left. The fabric
+value one core cycle after the rising edge that transfers the period's last
+sample, or after the cut-off for a cut period whose sent samples have all
+left. The fabric
 register follows through the status crossing, with the same lag as the
 counters. Release 1.0 decodes 0x034 as unmapped and answers ERROR.
 
@@ -178,9 +179,9 @@ counters. Release 1.0 decodes 0x034 as unmapped and answers ERROR.
    read in the data phase of the fabric cycle in  the old value; the new one is there from the next cycle.
    which a status capture loads a new value       The 16 bits always come from one period.
    two periods end between two status captures    the later one is read; the earlier one is never seen
-   period ends in the cycle in which              the end is lost and the core's value is 0; the fabric
-   ``core_rst_n`` falls                           reads the value from before the reset until the first
-                                                  status capture after it, then 0
+   ``core_rst_n`` falls in the cycle that         the end is lost and the core's value is 0; the fabric
+   transfers a period's last sample, or in the    reads the value from before the reset until the first
+   core cycle after it                            status capture after it, then 0
    period ends while the fabric is in reset       the fabric reads 0 until the first status capture after
                                                   the reset, then the core's value
    cut-off while the last sample of the period    the cut period ends with that sample, and PEAK is 0

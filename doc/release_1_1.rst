@@ -20,30 +20,39 @@ Logic change
 
 .. table:: New and changed registers
 
-   ============================ ===== ========== ==============================================================
-   register                     bits  clock      function
-   ============================ ===== ========== ==============================================================
-   ``u_output.peak_running``    16    core_clk   largest magnitude of the period so far
-   ``u_output.period_peak``     16    core_clk   the core's PEAK value
-   ``u_output.iq_last``         1     core_clk   the sample on ``iq_data`` ends its period
-   ``u_output.skid_last``       1     core_clk   the sample in the skid ends its period (skid clock)
-   ``u_output.empty_pending``   1     core_clk   a cut period that sent nothing ends with the next last sample
-   ``u_config.status_hold``     16    core_clk   the peak in the status holding registers, bits 100:85
-   ``u_config.status_peak``     16    fabric_clk the fabric copy that the bus reads
-   ``u_registers.data_error``   1     fabric_clk changed: 0x034 is now mapped
-   ============================ ===== ========== ==============================================================
+   ============================= ==== ========== ==============================================================
+   register                      bits clock      function
+   ============================= ==== ========== ==============================================================
+   ``u_output.sample_magnitude`` 16   core_clk   magnitude of the sample transferred in the cycle before, or 0
+   ``u_output.sample_end``       1    core_clk   the cycle before ended a period
+   ``u_output.sample_zero``      1    core_clk   the period that ended sent nothing of its own
+   ``u_output.peak_running``     16   core_clk   largest magnitude of the period so far
+   ``u_output.period_peak``      16   core_clk   the core's PEAK value
+   ``u_output.iq_last``          1    core_clk   the sample on ``iq_data`` ends its period
+   ``u_output.skid_last``        1    core_clk   the sample in the skid ends its period (skid clock)
+   ``u_output.empty_pending``    1    core_clk   a cut period that sent nothing ends with the next last sample
+   ``u_config.status_hold``      16   core_clk   the peak in the status holding registers, bits 100:85
+   ``u_config.status_peak``      16   fabric_clk the fabric copy that the bus reads
+   ``u_registers.data_error``    1    fabric_clk changed: 0x034 is now mapped
+   ============================= ==== ========== ==============================================================
 
-The 67 new flip-flops all have asynchronous resets except the status holding
+The 85 new flip-flops all have asynchronous resets except the status holding
 bits and ``skid_last``, which, like the registers beside them, need none.
 The magnitude is taken from ``iq_data`` itself, so the new logic reads the
 output register and the link handshake and adds no load to the FIFO or the
-SRAM read path. ``iq_ready`` reaches 34 of the 35 new output stage
-registers (all but ``skid_last``), through up to eight gate levels to
-``period_peak`` and six to ``peak_running``. On run F15 at the slow corner
-it arrives at 6.91 ns after its port buffer, because its 3.9 ns input delay
-is taken from a clock pin with 2.90 ns of latency, and the registers' data
-is required at about 10.7 ns. That leaves about 3.8 ns for the cone, the
-wire from the east edge and the setup. The peak joins
+SRAM read path. The accounting runs in two stages (design review R24). The
+first registers the magnitude of the transferred sample, 0 when none is,
+with whether the cycle ends a period and whether that period's peak is 0.
+The second compares the registered magnitude with the running maximum and
+loads ``period_peak`` one core cycle later. The absolute values, their
+compare and the compare with the running maximum are thus split over two
+cycles, and ``iq_ready`` reaches only the 20 first-stage registers and
+``iq_last``, through the transfer and cut-off decode. On run F15 at the
+slow corner ``iq_ready`` arrives at 6.91 ns after its port buffer, because
+its 3.9 ns input delay is taken from a clock pin with 2.90 ns of latency,
+and the registers' data is required at about 10.7 ns. That leaves about
+3.8 ns for the decode, the wire from the east edge and the setup. The peak
+joins
 the status snapshot at its top bits, so the existing holding bits keep
 their names and positions, and it crosses under the same handshake as
 ``SYMBOL_CYCLES``. The read multiplexer of ``ahb_hrdata[15:0]`` gains the
@@ -93,13 +102,19 @@ run by ``make eco-layout``:
    cell locked. Without the anchors the output stage's new logic settled
    between units a millimetre apart (run G2). The fillers are removed
    before and placed again after.
-6. Routing is incremental: global routing starts incrementally, the wires of
+6. Before routing, slew, capacitance and setup of the new logic are
+   repaired on placement parasitics, with every old cell and every net
+   whose pins did not change held, and the repair's buffers are legalized
+   with the old cells locked. The copied cones come without buffers and at
+   their synthesized sizes, and the timing ECO stage of 1.0 buffers no long
+   net on a routed database (run G3).
+7. Routing is incremental: global routing starts incrementally, the wires of
    every net whose pins changed or moved are destroyed, global routing ends
    incrementally, and the detailed router routes what changed. Repair of
    setup, hold, slew and capacitance then runs on the same ECO rounds as
    the 1.0 timing ECO stage, judged on a fresh extraction at sign-off's
    corners, with antenna repair after routing.
-7. The stock final report and GDS steps write the 1.1 layout, and sign-off
+8. The stock final report and GDS steps write the 1.1 layout, and sign-off
    runs ``signoff/pechora_ofdm_1_1.toml`` on it.
 
 Sign-off of 1.1

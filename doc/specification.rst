@@ -427,10 +427,12 @@ up-converter link, cyclic prefix and taper included. The magnitude is a
 16-bit unsigned number, so a component of -32,768 gives 0x8000. A zero
 period gives 0.
 
-A period ends at the rising edge that transfers its last sample. At that
-edge the period's largest magnitude becomes the core's ``PEAK`` value and
-the running maximum starts again from 0 for the next period. A cut-off
-changes which sample is the last one:
+A period ends at the rising edge that transfers its last sample. The
+magnitude of each transferred sample is registered at its transfer edge and
+compared with the running maximum at the next one, so the period's largest
+magnitude becomes the core's ``PEAK`` value one core cycle after the period
+ends, and the running maximum starts again from 0 for the next period at
+that same edge. A cut-off changes which sample is the last one:
 
 * If the sample on ``iq_data`` at the cut-off belongs to the cut period and
   is not transferred in that cycle, it becomes the period's last sample.

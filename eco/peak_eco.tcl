@@ -421,13 +421,6 @@ utl::info FLW 603 "[llength $removed] cells left without a load removed"
 
 # legalization moves only the new cells
 detailed_placement
-# removed cells are gone from the list's names
-foreach name $locked {
-  set inst [$block findInst $name]
-  if { $inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED" } {
-    $inst setPlacementStatus PLACED
-  }
-}
 
 # Clock, reset and scan enable of each new flip-flop, once it is placed.
 # The clock comes from the nearest old flip-flop on the same clock net of the
@@ -664,6 +657,53 @@ set stream [open $::env(REPORTS_DIR)/6_0_peak_scan.txt w]
 puts $stream [join $chain_report \n]
 close $stream
 
+# Repair before routing
+# The copied cones come at their synthesized sizes and without buffers, and
+# the legalizer spreads them, so slew, capacitance and setup are repaired
+# here on placement parasitics. Run G3 left this to the timing ECO stage,
+# which buffers no long net on a routed database, and started it at
+# -12.7 ns. Old cells and the nets whose pins did not change are held, so
+# that only the new logic and the nets it joins are sized and buffered.
+estimate_parasitics -placement
+utl::info FLW 620 [format "placed patch: setup %.3f ns (TNS %.3f)" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+set edited [snapshot $block]
+set held_cells {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [dict exists $before net $name] && [dict get $before net $name] eq [dict get $edited net $name] } {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin 0.2 -skip_last_gasp -verbose
+detailed_placement
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+estimate_parasitics -placement
+utl::info FLW 621 [format "repaired patch: setup %.3f ns (TNS %.3f)" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+
+# removed cells are gone from the list's names
+foreach name $locked {
+  set inst [$block findInst $name]
+  if { $inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # nets whose pins changed or moved lose their wires
 set after [snapshot $block]
 set changed {}
@@ -694,7 +734,13 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-utl::info FLW 605 "[llength $new_insts] cells added, [llength $removed] removed, [dict size $changed] new or moved; $rerouted nets to route"
+set added 0
+dict for {name was} [dict get $after inst] {
+  if { ![dict exists $before inst $name] } {
+    incr added
+  }
+}
+utl::info FLW 605 "$added cells added ([llength $new_insts] from the patch), [llength $removed] removed, [dict size $changed] new or moved; $rerouted nets to route"
 global_connect
 global_route -end_incremental
 

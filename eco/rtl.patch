@@ -100,7 +100,7 @@ diff -ruN a/rtl/output_stage.sv b/rtl/output_stage.sv
  );
  
    localparam int FIFO_DEPTH = 8;
-@@ -481,6 +484,85 @@
+@@ -481,6 +484,102 @@
      end
    end
  
@@ -111,10 +111,18 @@ diff -ruN a/rtl/output_stage.sv b/rtl/output_stage.sv
 +  // period before is still in the output register or the skid, the cut
 +  // period has sent nothing, and it ends with that sample so that periods
 +  // end in order.
++  // The accounting runs in two stages. The first registers the magnitude of
++  // the sample transferred in a cycle (0 when none is) and what the cycle
++  // does to the period: whether it ends and whether its peak is 0. The
++  // second compares that magnitude with the running maximum one cycle later,
++  // so that the absolute values and the compare are never in one cycle.
 +  logic        skid_last;
 +  logic        iq_last;
 +  logic        empty_pending;
 +  logic [15:0] peak_running;
++  logic [15:0] sample_magnitude;
++  logic        sample_end;
++  logic        sample_zero;
 +  logic        transfer;
 +  logic        last_transfer;
 +  logic        previous_in_skid;
@@ -140,7 +148,7 @@ diff -ruN a/rtl/output_stage.sv b/rtl/output_stage.sv
 +  assign magnitude_i = iq_data[31] ? 16'(-iq_data[31:16]) : iq_data[31:16];
 +  assign magnitude_q = iq_data[15] ? 16'(-iq_data[15:0]) : iq_data[15:0];
 +  assign magnitude = magnitude_i > magnitude_q ? magnitude_i : magnitude_q;
-+  assign peak_next = transfer && magnitude > peak_running ? magnitude : peak_running;
++  assign peak_next = sample_magnitude > peak_running ? sample_magnitude : peak_running;
 +
 +  always_ff @(posedge skid_clk) begin
 +    skid_last <= period_finish;
@@ -156,30 +164,39 @@ diff -ruN a/rtl/output_stage.sv b/rtl/output_stage.sv
 +    end
 +  end
 +
++  // first stage
++  // A period that ends at the same edge as the last sample of the period
++  // before has sent nothing (cut_end with last_transfer), and so has one
++  // whose end was left pending by such a cut-off (empty_pending).
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      peak_running <= 16'd0;
-+      period_peak <= 16'd0;
++      sample_magnitude <= 16'd0;
++      sample_end <= 1'b0;
++      sample_zero <= 1'b0;
 +      empty_pending <= 1'b0;
 +    end else begin
-+      if (cut_end && last_transfer) begin
-+        period_peak <= 16'd0;
-+        peak_running <= 16'd0;
-+      end else if (cut_end) begin
-+        period_peak <= peak_next;
-+        peak_running <= 16'd0;
-+      end else if (last_transfer) begin
-+        period_peak <= empty_pending ? 16'd0 : peak_next;
-+        peak_running <= 16'd0;
-+      end else begin
-+        peak_running <= peak_next;
-+      end
++      sample_magnitude <= transfer ? magnitude : 16'd0;
++      sample_end <= cut_end || last_transfer;
++      sample_zero <= last_transfer && (cut_end || empty_pending);
 +
 +      if (empty_end) begin
 +        empty_pending <= 1'b1;
 +      end else if (last_transfer) begin
 +        empty_pending <= 1'b0;
 +      end
++    end
++  end
++
++  // second stage
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      peak_running <= 16'd0;
++      period_peak <= 16'd0;
++    end else if (sample_end) begin
++      period_peak <= sample_zero ? 16'd0 : peak_next;
++      peak_running <= 16'd0;
++    end else begin
++      peak_running <= peak_next;
 +    end
 +  end
 +
