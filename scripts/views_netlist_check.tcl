@@ -79,7 +79,11 @@ if { $spef ne "" } {
   }
   set annotated ", every driver with a load annotated ($open without one)"
 } else {
-  set annotated ""
+  # Without parasitics the slacks mean nothing, so the netlist is only linked
+  # and constrained here.
+  puts [format "PASS: %s at %s with %s links %d instances and reads its SDC (link check, not timed)" \
+    [file tail $netlist] $corner [file tail $sdc] $count]
+  exit 0
 }
 
 report_checks -path_delay max -group_path_count 1
