@@ -254,16 +254,21 @@ Pechora-OFDM verification).
        register loads, 34 gates deep in the copied netlist. It meets with
        ideal wires, but placed and routed as an ECO it read -12.733 ns.
      - high
-     - The accounting runs in two stages. The first registers the
-       magnitude of the sample transferred in a cycle (0 when none is), and
+     - The accounting runs in two stages. The first registers \|I\| and
+       \|Q\| of the sample transferred in a cycle (0 when none is), and
        whether the cycle ends the period and with a peak of 0. The second
-       compares that magnitude with the running maximum and loads
-       ``period_peak`` one core cycle later. The absolute values and the
-       compare are then in different cycles, and ``iq_ready`` reaches the
-       first stage through one gate level. A magnitude register loaded
-       with the output register was rejected, because its cone would start
-       at the FIFO read multiplexer. PEAK reads the same values, one core
-       cycle later (specification, output peak; interface, PEAK cases).
+       compares the two with each other and with the running maximum in
+       parallel and loads ``period_peak`` one core cycle later. The
+       negation and the compares are then in different cycles. A first
+       version registered max(\|I\|, \|Q\|), which left the negation and
+       the compare of the two in one cycle (22 gates and 9 buffers in its
+       netlist), and was changed after the review of the fix. A magnitude
+       register loaded with the output register was rejected, because its
+       cone would start at the FIFO read multiplexer. PEAK reads the same
+       values, one core cycle later (specification, output peak; interface,
+       PEAK cases). The ECO also repairs the new logic on placement
+       parasitics before routing (change plan, ECO on the routed
+       database).
      - ``+test=backpressure``, ``+test=reset_core`` and the other PEAK runs
        of the 1.1 bench on the changed RTL; the setup check of the 1.1
        sign-off run.

@@ -179,11 +179,16 @@ counters. Release 1.0 decodes 0x034 as unmapped and answers ERROR.
    read in the data phase of the fabric cycle in  the old value; the new one is there from the next cycle.
    which a status capture loads a new value       The 16 bits always come from one period.
    two periods end between two status captures    the later one is read; the earlier one is never seen
-   ``core_rst_n`` falls in the cycle that         the end is lost and the core's value is 0; the fabric
-   transfers a period's last sample, or in the    reads the value from before the reset until the first
-   core cycle after it                            status capture after it, then 0
+   ``core_rst_n`` falls in the cycle that         the period's value never reaches the fabric, and the
+   transfers a period's last sample or in one of  core's value is 0; the fabric reads the value from
+   the two core cycles after it                   before the reset until the first status capture after
+                                                  it, then 0
    period ends while the fabric is in reset       the fabric reads 0 until the first status capture after
-                                                  the reset, then the core's value
+                                                  the reset. That capture still carries the value from
+                                                  before the period ended, because the core does not
+                                                  reload the status holding registers while the fabric
+                                                  is in reset, and the capture after it brings the
+                                                  period's value
    cut-off while the last sample of the period    the cut period ends with that sample, and PEAK is 0
    before is still waiting
    queued period dropped whole                    no change

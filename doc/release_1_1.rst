@@ -20,34 +20,35 @@ Logic change
 
 .. table:: New and changed registers
 
-   ============================= ==== ========== ==============================================================
-   register                      bits clock      function
-   ============================= ==== ========== ==============================================================
-   ``u_output.sample_magnitude`` 16   core_clk   magnitude of the sample transferred in the cycle before, or 0
-   ``u_output.sample_end``       1    core_clk   the cycle before ended a period
-   ``u_output.sample_zero``      1    core_clk   the period that ended sent nothing of its own
-   ``u_output.peak_running``     16   core_clk   largest magnitude of the period so far
-   ``u_output.period_peak``      16   core_clk   the core's PEAK value
-   ``u_output.iq_last``          1    core_clk   the sample on ``iq_data`` ends its period
-   ``u_output.skid_last``        1    core_clk   the sample in the skid ends its period (skid clock)
-   ``u_output.empty_pending``    1    core_clk   a cut period that sent nothing ends with the next last sample
-   ``u_config.status_hold``      16   core_clk   the peak in the status holding registers, bits 100:85
-   ``u_config.status_peak``      16   fabric_clk the fabric copy that the bus reads
-   ``u_registers.data_error``    1    fabric_clk changed: 0x034 is now mapped
-   ============================= ==== ========== ==============================================================
+   =============================== ==== ========== =============================================================
+   register                        bits clock      function
+   =============================== ==== ========== =============================================================
+   ``u_output.sample_i_magnitude`` 16   core_clk   \|I\| of the sample transferred in the cycle before, or 0
+   ``u_output.sample_q_magnitude`` 16   core_clk   \|Q\| of the sample transferred in the cycle before, or 0
+   ``u_output.sample_end``         1    core_clk   the cycle before ended a period
+   ``u_output.sample_zero``        1    core_clk   the period that ended sent nothing of its own
+   ``u_output.peak_running``       16   core_clk   largest magnitude of the period so far
+   ``u_output.period_peak``        16   core_clk   the core's PEAK value
+   ``u_output.iq_last``            1    core_clk   the sample on ``iq_data`` ends its period
+   ``u_output.skid_last``          1    core_clk   the sample in the skid ends its period (skid clock)
+   ``u_output.empty_pending``      1    core_clk   a cut period that sent nothing ends with the next last sample
+   ``u_config.status_hold``        16   core_clk   the peak in the status holding registers, bits 100:85
+   ``u_config.status_peak``        16   fabric_clk the fabric copy that the bus reads
+   ``u_registers.data_error``      1    fabric_clk changed: 0x034 is now mapped
+   =============================== ==== ========== =============================================================
 
-The 85 new flip-flops all have asynchronous resets except the status holding
+The 101 new flip-flops all have asynchronous resets except the status holding
 bits and ``skid_last``, which, like the registers beside them, need none.
 The magnitude is taken from ``iq_data`` itself, so the new logic reads the
 output register and the link handshake and adds no load to the FIFO or the
 SRAM read path. The accounting runs in two stages (design review R24). The
-first registers the magnitude of the transferred sample, 0 when none is,
-with whether the cycle ends a period and whether that period's peak is 0.
-The second compares the registered magnitude with the running maximum and
-loads ``period_peak`` one core cycle later. The absolute values, their
-compare and the compare with the running maximum are thus split over two
-cycles, and ``iq_ready`` reaches only the 20 first-stage registers and
-``iq_last``, through the transfer and cut-off decode. On run F15 at the
+first registers \|I\| and \|Q\| of the transferred sample, 0 when none
+is, with whether the cycle ends a period and whether that period's peak is
+0. The second compares the two with each other and with the running maximum
+and loads ``period_peak`` one core cycle later, so the negation and the
+compares are in different cycles. ``iq_ready`` reaches the 35 first-stage
+registers and ``iq_last`` through the transfer and cut-off decode, and no
+longer the compares. On run F15 at the
 slow corner ``iq_ready`` arrives at 6.91 ns after its port buffer, because
 its 3.9 ns input delay is taken from a clock pin with 2.90 ns of latency,
 and the registers' data is required at about 10.7 ns. That leaves about
@@ -123,9 +124,11 @@ Sign-off of 1.1
 The configuration ``signoff/pechora_ofdm_1_1.toml`` includes the locked
 limits of the block unchanged, names the patched copy's design and bench,
 takes the patched synthesis as the reference for equivalence, and has a
-``[frozen]`` table against the 1.0 database (ports, pins, pin order and
-outline). Crossings, modes, macros and inserted scan are those of 1.0, since
-the new status bits belong to the existing status holding registers.
+``[frozen]`` table against the 1.0 database (ports, pins, pin order,
+outline and clock tree, with the new registers and leaf buffers as
+exceptions). Crossings, modes, macros and the entry for the inserted scan
+are those of 1.0, since the new status bits belong to the existing status
+holding registers and the new flip-flops join existing chains.
 
 Targets of the ECO
 ------------------

@@ -428,8 +428,9 @@ up-converter link, cyclic prefix and taper included. The magnitude is a
 period gives 0.
 
 A period ends at the rising edge that transfers its last sample. The
-magnitude of each transferred sample is registered at its transfer edge and
-compared with the running maximum at the next one, so the period's largest
+absolute values of each transferred sample are registered at its transfer
+edge and compared with each other and with the running maximum at the next
+core clock edge, so the period's largest
 magnitude becomes the core's ``PEAK`` value one core cycle after the period
 ends, and the running maximum starts again from 0 for the next period at
 that same edge. A cut-off changes which sample is the last one:

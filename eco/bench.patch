@@ -139,7 +139,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
        fabric_reset_seen = 1'b0;
        hready_now = ahb_hready;
        owned = data_valid && data_phase.to_dut;
-@@ -826,6 +879,94 @@
+@@ -826,6 +879,113 @@
                     changes, reads, closest));
    endtask
  
@@ -217,13 +217,32 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
 +                     ahb_time[first_id] - fabric_edge));
 +  endtask
 +
++  // The first read still sees the value from before the reset, and so does every read until the
++  // status crossing has run after the core's first reload.
 +  task automatic judge_reads_after_core_reset(int peak_id, int id_id, int value_before, string when);
 +    int allowed [$];
++    if (value_before == 0) fail($sformatf("bench: PEAK is 0 before the reset, so the read %s tells nothing", when));
 +    allowed.push_back(value_before);
-+    allowed.push_back(0);
 +    judge_peak(peak_id, allowed, when);
 +    if (ahb_error[id_id] || ahb_aborted[id_id] || ahb_rdata[id_id] != ID_VALUE)
 +      fail($sformatf("ID %s reads 0x%08h (error %0d)", when, ahb_rdata[id_id], ahb_error[id_id]));
++  endtask
++
++  // Back-to-back reads of PEAK right after a core reset, until well after the status crossing has
++  // brought the cleared value. It must change once, from the value before the reset to 0.
++  task automatic poll_peak_after_core_reset(int value_before, string when);
++    int first = ahb_next_id;
++    int cleared = 0;
++    for (int k = 0; k < 24; k++) void'(ahb_issue(1'b1, 2'b10, 1'b0, ADDR_PEAK, 3'd2, 32'd0, 0));
++    ahb_wait(first + 23);
++    for (int id = first; id < first + 24; id++) begin
++      int allowed [$];
++      peak_allowed(ahb_time[id], allowed);
++      judge_peak(id, allowed, $sformatf("in poll %0d %s", id - first, when));
++      if (ahb_rdata[id] == 32'd0) cleared++;
++      else if (cleared > 0) fail($sformatf("PEAK returned to 0x%08h after reading 0 %s", ahb_rdata[id], when));
++    end
++    note($sformatf("PEAK polled 24 times %s, 0 from poll %0d", when, 24 - cleared));
 +  endtask
 +
 +  function automatic void note_peak_reads();
@@ -234,16 +253,18 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
    // symbol timing
    int butterflies = 0;
    longint symbol_ratio_permille = 1000;
-@@ -923,6 +1064,8 @@
+@@ -923,6 +1083,10 @@
      @(negedge core_clk);
      core_rst_n = 1'b1;
      core_release_cycle = core_cycle;
-+    peak_time.push_back($realtime);
++    // The core reloads the status holding registers no earlier than 15 core cycles after the
++    // release, so that is where its cleared PEAK enters the status crossing.
++    peak_time.push_back($realtime + 15.0 * core_period_ns);
 +    peak_value.push_back(0);
      repeat (2) @(negedge core_clk);
      first_beat_noted = 1'b0;
      expect_record.push_back(-1);
-@@ -955,13 +1098,17 @@
+@@ -955,13 +1119,17 @@
      $display("FIGURE symbol_cycles %0d", cycles);
      wait_core(MAP_CYCLES);
  
@@ -261,7 +282,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
    endtask
  
    task automatic run_levels_sweep(string name, int levels);
-@@ -978,6 +1125,7 @@
+@@ -978,6 +1146,7 @@
      for (int k = 0; k < 5; k++) begin
        int next;
        wait_symbol(record_iterations(record));
@@ -269,7 +290,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
        if (k == 4) begin
          strobe(record);
        end else begin
-@@ -988,7 +1136,9 @@
+@@ -988,7 +1157,9 @@
        end
      end
      wait_drained();
@@ -279,7 +300,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
    endtask
  
    task automatic run_levels();
-@@ -1018,6 +1168,7 @@
+@@ -1018,6 +1189,7 @@
      wait_symbol(record_iterations(record));
      strobe(record);
      wait_drained();
@@ -287,7 +308,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
      check_counters("after both frames");
    endtask
  
-@@ -1050,6 +1201,7 @@
+@@ -1050,6 +1222,7 @@
      strobe(record);
      expected_enc_drops = 5;
      wait_drained();
@@ -295,7 +316,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
      check_counters("after the three frames");
  
      // stray beats until ENC_DROPS stops at its limit, polled while the count climbs
-@@ -1101,12 +1253,16 @@
+@@ -1101,12 +1274,16 @@
      wait_core(3000);
      strobe(second_record);
      wait_drained();
@@ -312,7 +333,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
      watchdog_limit = 700000;
      load_case("reset_core");
      power_up(8'h0F, 1700, 1);
-@@ -1124,10 +1280,12 @@
+@@ -1124,10 +1301,12 @@
      record = take_record();
      wait_symbol(1);
      strobe(record);
@@ -326,7 +347,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
      core_reset_begin();
      accepted_at_reset = enc_accepted;
      strobe(NOTHING);
-@@ -1135,15 +1293,24 @@
+@@ -1135,15 +1314,25 @@
      reg_expect(ADDR_THRESHOLD, 32'd1700, "THRESHOLD during core reset");
      reg_expect(ADDR_ITERATIONS, 32'd1, "ITERATIONS during core reset");
      reg_expect(ADDR_LEVELS, 32'h0000_000F, "LEVELS during core reset");
@@ -342,6 +363,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
 +      core_reset_end_with_strobe();
 +    join
 +    judge_reads_after_core_reset(peak_id, id_id, peak_before, "in the first cycle after core reset");
++    poll_peak_after_core_reset(peak_before, "after core reset");
  
      // the rest of the broken frame has no enc_first and is dropped
      wait_config();
@@ -352,7 +374,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
      check_counters("after the first core reset");
      enc_release(1);
      wait_segment();
-@@ -1157,16 +1324,26 @@
+@@ -1157,16 +1346,27 @@
      wait_symbol(1);
      strobe(record);
      wait_drained();
@@ -377,10 +399,11 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
 +      core_reset_end_with_strobe();
 +    join
 +    judge_reads_after_core_reset(peak_id, id_id, peak_before, "in the first cycle after the second core reset");
++    poll_peak_after_core_reset(peak_before, "after the second core reset");
  
      // zero periods while the first frame fills
      while (beats_left() > 300) begin
-@@ -1186,7 +1363,9 @@
+@@ -1186,7 +1386,9 @@
      wait_symbol(1);
      strobe(record);
      wait_drained();
@@ -390,7 +413,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
    endtask
  
    task automatic run_reset_fabric();
-@@ -1196,6 +1375,8 @@
+@@ -1196,6 +1398,8 @@
      int id;
      int status_id;
      int misses_id;
@@ -399,7 +422,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
      watchdog_limit = 400000;
      load_case("reset_fabric");
      power_up(8'h81, 1900, 1);
-@@ -1238,7 +1419,7 @@
+@@ -1238,7 +1442,7 @@
      shadow_iterations = 8;
      reg_expect(ADDR_ITERATIONS, 32'd8, "ITERATIONS after fabric reset");
      reg_expect(ADDR_LEVELS, 32'd0, "LEVELS after fabric reset");
@@ -408,7 +431,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
      wait_config();
  
      // the core keeps its last snapshot
-@@ -1251,20 +1432,31 @@
+@@ -1251,20 +1455,31 @@
      strobe(record);
      record = next;
  
@@ -442,7 +465,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
  
      wait_symbol(2);
      group = take_record();
-@@ -1278,15 +1470,32 @@
+@@ -1278,15 +1493,32 @@
      wait_drained();
      if (period_matched[4] >= 0)
        note($sformatf("after the fabric reset the core ran with %s", describe_period(group + period_matched[4])));
@@ -475,7 +498,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
      logic [31:0] value;
      watchdog_limit = 400000;
      load_case("backpressure");
-@@ -1301,24 +1510,29 @@
+@@ -1301,24 +1533,29 @@
      strobe(ZERO);
      wait_symbol(0);
      interval = symbol_wait_cycles(0) + MAP_CYCLES + 2;
@@ -505,7 +528,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
      wait_core(interval - (core_cycle - strobe_cycle));
      strobe(NOTHING);
      cut_strobe = strobe_cycle;
-@@ -1332,6 +1546,7 @@
+@@ -1332,6 +1569,7 @@
      set_ready(READY_ALWAYS, 100, 1);
      wait_fabric(30);
      reg_read(ADDR_IQ_DROPS, value);
@@ -513,7 +536,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
      delivered = 2 * PERIOD - int'(value);
      if (delivered <= 0 || delivered >= PERIOD) begin
        fail($sformatf("IQ_DROPS is %0d, expected one whole period and the tail of a cut one", value));
-@@ -1340,13 +1555,27 @@
+@@ -1340,13 +1578,27 @@
      expected_iq_drops = int'(value);
      expect_length[0] = delivered;
  
@@ -541,7 +564,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
  
      if (got_offer[period_start[cut_period] + delivered - 1] > cut_strobe + 2048 + 40)
        fail($sformatf("the cut period's last sample was offered %0d cycles after the strobe",
-@@ -1368,7 +1597,103 @@
+@@ -1368,7 +1620,103 @@
      strobe(ZERO);
      expected_iq_drops = 65535;
      wait_drained();
@@ -645,7 +668,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
    endtask
  
    task automatic expect_error(logic [1:0] trans, bit write, logic [11:0] addr, logic [2:0] size, logic [31:0] data,
-@@ -1385,7 +1710,7 @@
+@@ -1385,7 +1733,7 @@
      power_up(0, 3072, 8);
  
      // reset values
@@ -654,7 +677,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
      reg_expect(ADDR_THRESHOLD, 32'h0000_0C00, "THRESHOLD reset value");
      reg_expect(ADDR_ITERATIONS, 32'd8, "ITERATIONS reset value");
      reg_expect(ADDR_LEVELS, 32'd0, "LEVELS reset value");
-@@ -1395,6 +1720,7 @@
+@@ -1395,6 +1743,7 @@
      reg_expect(ADDR_SYM_MISSES, 32'd0, "SYM_MISSES reset value");
      reg_expect(ADDR_IQ_DROPS, 32'd0, "IQ_DROPS reset value");
      reg_expect(ADDR_SYMBOL_CYCLES, 32'd0, "SYMBOL_CYCLES reset value");
@@ -662,7 +685,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
  
      // unused bits
      reg_write(ADDR_THRESHOLD, 32'hFFFF_FFFF);
-@@ -1415,7 +1741,8 @@
+@@ -1415,7 +1764,8 @@
  
      // error responses change nothing
      expect_error(2'b10, 1'b0, 12'h014, 3'd2, 32'd0, "read of unmapped 0x014");
@@ -672,7 +695,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
      expect_error(2'b10, 1'b0, 12'hFFC, 3'd2, 32'd0, "read of unmapped 0xFFC");
      expect_error(2'b10, 1'b1, 12'h804, 3'd2, 32'd1, "write of unmapped 0x804");
      expect_error(2'b10, 1'b1, ADDR_THRESHOLD, 3'd1, 32'd1, "halfword write to THRESHOLD");
-@@ -1427,13 +1754,17 @@
+@@ -1427,13 +1777,17 @@
      expect_error(2'b10, 1'b1, ADDR_STATUS, 3'd2, 32'd3, "write to STATUS");
      expect_error(2'b10, 1'b1, ADDR_ENC_DROPS, 3'd2, 32'd1, "write to ENC_DROPS");
      expect_error(2'b10, 1'b1, ADDR_SYMBOL_CYCLES, 3'd2, 32'd1, "write to SYMBOL_CYCLES");

@@ -54,7 +54,7 @@ ECO_PATCH_DIR = $(ECO_WORK)/patch
 ECO_PATCH_TCL = $(ECO_PATCH_DIR)/cone_patch.tcl
 ECO_START = $(FLOW_WORK)/results/ihp-sg13g2/pechora_ofdm/eco
 ECO_NEW_REGISTERS = 'u_output.peak_running*' 'u_output.period_peak*' 'u_output.iq_last*' \
-	'u_output.sample_magnitude*' 'u_output.sample_end*' 'u_output.sample_zero*' \
+	'u_output.sample_i_magnitude*' 'u_output.sample_q_magnitude*' 'u_output.sample_end*' 'u_output.sample_zero*' \
 	'u_output.skid_last*' 'u_output.empty_pending*' 'u_config.status_hold[[]8[5-9]]*' \
 	'u_config.status_hold[[]9[0-9]]*' 'u_config.status_hold[[]100]*' 'u_config.status_peak*'
 ECO_CHANGED_REGISTERS = 'u_registers.data_error*'

@@ -568,90 +568,188 @@ if { [llength $new_leaves] > 0 } {
   }
 }
 
-# Scan: each group of new flip-flops goes into the chain in front of the
+# Scan: each group of new flip-flops goes into a chain in front of the
 # nearest old flip-flop of its clock, ordered by location. That flip-flop
-# must not be a chain's first, so no chain end moves.
+# must not be a chain's first, so no chain end moves. A group of more than
+# 36 is split by location into parts that go into different chains, so that
+# every chain stays within the plan's 400 flip-flops.
+# the output of a buffer, delay cell or inverter, which hold repair may have
+# put on a chain, or NULL
+proc pass_through { inst } {
+  set master [$inst getMaster]
+  if { [$master isSequential] || [$master isBlock] } {
+    return NULL
+  }
+  set inputs 0
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr inputs
+    } elseif { [$iterm isOutputSignal] } {
+      set output $iterm
+    }
+  }
+  return [expr {$inputs == 1 ? $output : "NULL"}]
+}
+
+proc scan_loads { net } {
+  set found {}
+  if { $net eq "NULL" } {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] || [is_antenna $iterm] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [pass_through $inst]
+    if { [[$iterm getMTerm] getName] eq "SCD" } {
+      lappend found $inst
+    } elseif { $output ne "NULL" } {
+      lappend found {*}[scan_loads [$output getNet]]
+    }
+  }
+  return $found
+}
+
+# chains of the 1.0 database
+set chain_of {}
+set chain_length {}
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] } {
+    continue
+  }
+  set count 0
+  set net [$bterm getNet]
+  while { 1 } {
+    set next [scan_loads $net]
+    if { [llength $next] == 0 } {
+      break
+    }
+    if { [llength $next] > 1 || $count > 10000 } {
+      utl::error FLW 622 "chain $index does not trace as one path after $count flip-flops"
+    }
+    set inst [lindex $next 0]
+    incr count
+    dict set chain_of [$inst getName] $index
+    set net [[$inst findITerm Q] getNet]
+  }
+  dict set chain_length $index $count
+  utl::info FLW 623 "chain $index: $count flip-flops"
+}
+
+set scan_limit 400
+set part_limit 36
 set chain_report {}
+set used_chains {}
 dict for {key members} $groups {
   set peers {}
-  set group_centre {0 0}
+  set keyed {}
   foreach member $members {
     lassign $member inst clock_peers
     foreach peer $clock_peers {
       dict set peers $peer 1
     }
-    set group_centre [list [expr {[lindex $group_centre 0] + [lindex [centre $inst] 0]}] \
-                           [expr {[lindex $group_centre 1] + [lindex [centre $inst] 1]}]]
+    lappend keyed [list $inst [lindex [centre $inst] 0]]
   }
-  set group_centre [list [expr {[lindex $group_centre 0] / [llength $members]}] \
-                         [expr {[lindex $group_centre 1] / [llength $members]}]]
-  set next NULL
-  set next_distance 1e30
-  foreach peer_name [dict keys $peers] {
-    set peer [find_inst $block $peer_name]
-    set scan_net [[$peer findITerm SCD] getNet]
-    if { $scan_net eq "NULL" || [llength [$scan_net getBTerms]] > 0 } {
-      continue
+  set parts [expr {([llength $members] + $part_limit - 1) / $part_limit}]
+  set size [expr {([llength $members] + $parts - 1) / $parts}]
+  set keyed [lsort -integer -index 1 $keyed]
+  for { set part 0 } { $part < $parts } { incr part } {
+    set remaining {}
+    foreach entry [lrange $keyed [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] {
+      lappend remaining [lindex $entry 0]
     }
-    set driver [driver_iterm $scan_net]
-    if { $driver eq "NULL" } {
-      continue
+    set x 0
+    set y 0
+    foreach inst $remaining {
+      incr x [lindex [centre $inst] 0]
+      incr y [lindex [centre $inst] 1]
     }
-    set first 0
-    while { $driver ne "NULL" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]] } {
-      set upstream [[[$driver getInst] findITerm A] getNet]
-      if { [llength [$upstream getBTerms]] > 0 } {
-        set first 1
-        break
-      }
-      set driver [driver_iterm $upstream]
-    }
-    if { $first } {
-      continue
-    }
-    set gap [distance $group_centre [centre $peer]]
-    if { $gap < $next_distance } {
-      set next $peer
-      set next_distance $gap
-    }
-  }
-  if { $next eq "NULL" } {
-    utl::error FLW 617 "no place in a chain for the group $key"
-  }
+    set part_centre [list [expr {$x / [llength $remaining]}] [expr {$y / [llength $remaining]}]]
 
-  # nearest-neighbour order, ending at the old flip-flop
-  set remaining {}
-  foreach member $members {
-    lappend remaining [lindex $member 0]
-  }
-  set order {}
-  set point [centre $next]
-  while { [llength $remaining] > 0 } {
-    set best_index 0
-    set best_distance 1e30
-    for { set index 0 } { $index < [llength $remaining] } { incr index } {
-      set gap [distance $point [centre [lindex $remaining $index]]]
-      if { $gap < $best_distance } {
-        set best_index $index
-        set best_distance $gap
+    set next NULL
+    set next_distance 1e30
+    foreach peer_name [dict keys $peers] {
+      if { ![dict exists $chain_of $peer_name] } {
+        continue
+      }
+      set chain [dict get $chain_of $peer_name]
+      if { [lsearch -exact $used_chains $chain] >= 0
+           || [dict get $chain_length $chain] + [llength $remaining] > $scan_limit } {
+        continue
+      }
+      set peer [find_inst $block $peer_name]
+      set scan_net [[$peer findITerm SCD] getNet]
+      if { $scan_net eq "NULL" || [llength [$scan_net getBTerms]] > 0 } {
+        continue
+      }
+      set driver [driver_iterm $scan_net]
+      if { $driver eq "NULL" } {
+        continue
+      }
+      set first 0
+      while { $driver ne "NULL" && [pass_through [$driver getInst]] ne "NULL" } {
+        set upstream NULL
+        foreach iterm [[$driver getInst] getITerms] {
+          if { [$iterm isInputSignal] } {
+            set upstream [$iterm getNet]
+          }
+        }
+        if { [llength [$upstream getBTerms]] > 0 } {
+          set first 1
+          break
+        }
+        set driver [driver_iterm $upstream]
+      }
+      if { $first } {
+        continue
+      }
+      set gap [distance $part_centre [centre $peer]]
+      if { $gap < $next_distance } {
+        set next $peer
+        set next_distance $gap
       }
     }
-    set inst [lindex $remaining $best_index]
-    set remaining [lreplace $remaining $best_index $best_index]
-    set order [linsert $order 0 $inst]
-    set point [centre $inst]
-  }
+    if { $next eq "NULL" } {
+      utl::error FLW 617 "no place in a chain for part $part of the group $key"
+    }
+    set chain [dict get $chain_of [$next getName]]
+    lappend used_chains $chain
 
-  set scan_iterm [$next findITerm SCD]
-  set upstream [$scan_iterm getNet]
-  $scan_iterm disconnect
-  foreach inst $order {
-    [$inst findITerm SCD] connect $upstream
-    set upstream [[$inst findITerm Q] getNet]
+    # nearest-neighbour order, ending at the old flip-flop
+    set order {}
+    set point [centre $next]
+    while { [llength $remaining] > 0 } {
+      set best_index 0
+      set best_distance 1e30
+      for { set index 0 } { $index < [llength $remaining] } { incr index } {
+        set gap [distance $point [centre [lindex $remaining $index]]]
+        if { $gap < $best_distance } {
+          set best_index $index
+          set best_distance $gap
+        }
+      }
+      set inst [lindex $remaining $best_index]
+      set remaining [lreplace $remaining $best_index $best_index]
+      set order [linsert $order 0 $inst]
+      set point [centre $inst]
+    }
+
+    set scan_iterm [$next findITerm SCD]
+    set upstream [$scan_iterm getNet]
+    $scan_iterm disconnect
+    foreach inst $order {
+      [$inst findITerm SCD] connect $upstream
+      set upstream [[$inst findITerm Q] getNet]
+    }
+    $scan_iterm connect $upstream
+    set was [dict get $chain_length $chain]
+    dict set chain_length $chain [expr {$was + [llength $order]}]
+    set line "$key: [llength $order] flip-flops in front of [$next getName], chain $chain from $was to [dict get $chain_length $chain]"
+    lappend chain_report $line
+    utl::info FLW 604 $line
   }
-  $scan_iterm connect $upstream
-  lappend chain_report "$key: [llength $order] flip-flops in front of [$next getName]"
-  utl::info FLW 604 "$key: [llength $order] flip-flops in front of [$next getName]"
 }
 set stream [open $::env(REPORTS_DIR)/6_0_peak_scan.txt w]
 puts $stream [join $chain_report \n]

@@ -100,7 +100,7 @@ diff -ruN a/rtl/output_stage.sv b/rtl/output_stage.sv
  );
  
    localparam int FIFO_DEPTH = 8;
-@@ -481,6 +484,102 @@
+@@ -481,6 +484,107 @@
      end
    end
  
@@ -111,16 +111,19 @@ diff -ruN a/rtl/output_stage.sv b/rtl/output_stage.sv
 +  // period before is still in the output register or the skid, the cut
 +  // period has sent nothing, and it ends with that sample so that periods
 +  // end in order.
-+  // The accounting runs in two stages. The first registers the magnitude of
++  // The accounting runs in two stages. The first registers |I| and |Q| of
 +  // the sample transferred in a cycle (0 when none is) and what the cycle
 +  // does to the period: whether it ends and whether its peak is 0. The
-+  // second compares that magnitude with the running maximum one cycle later,
-+  // so that the absolute values and the compare are never in one cycle.
++  // second compares them with each other and with the running maximum one
++  // cycle later, so the negation and the compares are never in one cycle.
 +  logic        skid_last;
 +  logic        iq_last;
 +  logic        empty_pending;
 +  logic [15:0] peak_running;
-+  logic [15:0] sample_magnitude;
++  logic [15:0] sample_i_magnitude;
++  logic [15:0] sample_q_magnitude;
++  logic        i_wins;
++  logic        q_wins;
 +  logic        sample_end;
 +  logic        sample_zero;
 +  logic        transfer;
@@ -133,7 +136,6 @@ diff -ruN a/rtl/output_stage.sv b/rtl/output_stage.sv
 +  logic        empty_end;
 +  logic [15:0] magnitude_i;
 +  logic [15:0] magnitude_q;
-+  logic [15:0] magnitude;
 +  logic [15:0] peak_next;
 +
 +  assign transfer = iq_valid && iq_ready;
@@ -147,8 +149,9 @@ diff -ruN a/rtl/output_stage.sv b/rtl/output_stage.sv
 +
 +  assign magnitude_i = iq_data[31] ? 16'(-iq_data[31:16]) : iq_data[31:16];
 +  assign magnitude_q = iq_data[15] ? 16'(-iq_data[15:0]) : iq_data[15:0];
-+  assign magnitude = magnitude_i > magnitude_q ? magnitude_i : magnitude_q;
-+  assign peak_next = sample_magnitude > peak_running ? sample_magnitude : peak_running;
++  assign i_wins = sample_i_magnitude >= sample_q_magnitude && sample_i_magnitude > peak_running;
++  assign q_wins = sample_q_magnitude > sample_i_magnitude && sample_q_magnitude > peak_running;
++  assign peak_next = i_wins ? sample_i_magnitude : (q_wins ? sample_q_magnitude : peak_running);
 +
 +  always_ff @(posedge skid_clk) begin
 +    skid_last <= period_finish;
@@ -170,12 +173,14 @@ diff -ruN a/rtl/output_stage.sv b/rtl/output_stage.sv
 +  // whose end was left pending by such a cut-off (empty_pending).
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      sample_magnitude <= 16'd0;
++      sample_i_magnitude <= 16'd0;
++      sample_q_magnitude <= 16'd0;
 +      sample_end <= 1'b0;
 +      sample_zero <= 1'b0;
 +      empty_pending <= 1'b0;
 +    end else begin
-+      sample_magnitude <= transfer ? magnitude : 16'd0;
++      sample_i_magnitude <= transfer ? magnitude_i : 16'd0;
++      sample_q_magnitude <= transfer ? magnitude_q : 16'd0;
 +      sample_end <= cut_end || last_transfer;
 +      sample_zero <= last_transfer && (cut_end || empty_pending);
 +

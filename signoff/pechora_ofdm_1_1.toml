@@ -20,7 +20,8 @@ gds = "$layout/6_final.gds"
 start = "build/flow/results/ihp-sg13g2/pechora_ofdm/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_output.peak_running*", "u_output.period_peak*", "u_output.iq_last*", "u_output.skid_last*",
-          "u_output.empty_pending*", "u_output.sample_magnitude*", "u_output.sample_end*", "u_output.sample_zero*",
+          "u_output.empty_pending*", "u_output.sample_i_magnitude*", "u_output.sample_q_magnitude*",
+          "u_output.sample_end*", "u_output.sample_zero*",
           "u_config.status_hold*", "u_config.status_peak*", "peak_eco_clkbuf*"]
 reason = "release 1.1 changes logic only: the chip's view of the block (ports, pin shapes, pin order, die and core) and the clock tree stay those of release 1.0; the new registers are the only new clock sinks (the status holding bits 100:85 are new, bits 84:0 are those of 1.0), and peak_eco_clkbuf* are the leaf buffers added for those of them with no leaf with room within 60 um"
 
