@@ -7,8 +7,9 @@ second reading of the plan, again by working cases, added R10 to R14. Rows
 R15 to R19 are faults that the project found in its own work. Rows R20 to
 R23 come from a review of the release 1.1 change (the PEAK register and its
 ECO on the routed 1.0 database) by a reviewer who had no part in it and was
-given the requirements and the change plan, and R24 from the first layout
-of that change. Each row names
+given the requirements and the change plan, R24 from the first layout
+of that change, and R25 and R26 from a review of the fix for R24 by a
+reviewer with no part in it. Each row names
 the failing case, its severity, the fix, and the test or run that covers it.
 The bench runs are named as ``+test=NAME`` (see the verification plan,
 Pechora-OFDM verification).
@@ -231,9 +232,11 @@ Pechora-OFDM verification).
      - The interface gives only the value from before the reset for that
        read, and says when 0 appears.
      - ``+test=reset_core`` reads ``PEAK`` in the first fabric cycle after
-       the core reset ends. The bench was written before this fix and still
-       accepts the old value or 0 there, so a netlist that clears the fabric
-       copy on a core reset would pass it. Tightening that check is open.
+       each core reset ends and expects the value from before the reset
+       (not 0), then reads it back to back until 0 appears in the window
+       the interface gives. An RTL copy that clears the fabric copy when
+       the core reset ends fails it (Pechora-OFDM verification, release
+       1.1).
    * - R23
      - The change plan said that ``iq_ready`` reaches the enables of 35 new
        registers. It reaches 34 (not ``skid_last``), through up to eight
@@ -272,4 +275,26 @@ Pechora-OFDM verification).
      - ``+test=backpressure``, ``+test=reset_core`` and the other PEAK runs
        of the 1.1 bench on the changed RTL; the setup check of the 1.1
        sign-off run.
-
+   * - R25
+     - The interface said that a period which ends while the fabric is in
+       reset is read with the first status capture after the reset. The
+       core does not reload the status holding registers while the fabric
+       is in reset, since its status request stays unanswered, so that
+       capture still carries the value from before the period ended. The
+       fault was in the row from the first version of the change.
+     - low
+     - The row gives the value from before the period ended for the first
+       capture after the reset, and the period's value for the next one.
+     - ``+test=reset_fabric`` of the 1.1 bench, reads of PEAK after the
+       first and the second capture after the reset.
+   * - R26
+     - With the second stage, a core reset in either of the two core cycles
+       after a period's last transfer still keeps the period's value from
+       the status holding registers, one cycle more than the first
+       rewrite of the interface row said.
+     - low
+     - The interface row gives the cycle of the last transfer and the two
+       core cycles after it.
+     - Not covered by a test: the bench puts no core reset within three
+       cycles of a last transfer. The row follows from the RTL read cycle
+       by cycle.

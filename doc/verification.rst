@@ -305,7 +305,8 @@ accepted.
                   0, and a period cut with ``iq_ready`` high, which ends at the cut-off
                   (210 samples sent)
    reset_core     before, during and in the first cycle after each of the two core resets,
-                  after the status crossing has run (0), and after the periods that follow
+                  24 back-to-back reads after each, after the status crossing has run
+                  (0), and after the periods that follow
    reset_fabric   before the second fabric reset, in the first cycle after it (0), after the
                   next status capture, and at the end
    ahb            reset value, ERROR for a write, a halfword read and a misaligned read of
@@ -324,13 +325,28 @@ cycle whose address phase is sampled at the first fabric edge after the third
 core edge that follows the rise of ``core_rst_n``. The bench reads ``PEAK``
 and ``ID`` back to back there, ``PEAK`` first after the first reset and
 ``ID`` first after the second. Both must complete without a wait state, and
-``PEAK`` may read the old value or 0. In ``reset_fabric`` the second fabric
-reset is timed from the draining period, so that the period ends while the
-fabric is in reset. A ``PEAK`` read and an ``ID`` read are captured in the
-first cycle after ``fabric_rst_n`` rises. ``PEAK`` must read 0 after the
-wait states, and the period's value must show after the next status
-capture. The first fabric reset still has ``THRESHOLD`` in its first cycle,
-as in release 1.0.
+``PEAK`` must read the value from before the reset. The bench checks that
+this value is not 0, so that the read can tell it from the reset value. Then
+24 back-to-back reads of ``PEAK`` follow, about 480 ns. The bench takes the
+core's cleared value as entering the status crossing 15 core cycles after
+``core_rst_n`` rises, which is the earliest reload that the specification
+allows. So each read must show the old value until three fabric edges after
+that point and 0 from 16 fabric cycles after it, and the value may change
+only once. In our runs 0 first shows in the fifth or sixth read. In
+``reset_fabric`` the second fabric reset is timed from the draining period,
+so that the period ends while the fabric is in reset. A ``PEAK`` read and
+an ``ID`` read are captured in the first cycle after ``fabric_rst_n`` rises.
+``PEAK`` must read 0 after the wait states, and the period's value must show
+after the next status capture. The first fabric reset still has
+``THRESHOLD`` in its first cycle, as in release 1.0.
+
+We ran ``reset_core`` on two faulty copies of the patched RTL. In one the
+fabric copy of ``PEAK`` is cleared when the core reset ends, as R22 of the
+design review describes. It failed at the read in the first cycle after
+each core reset and in the first reads that follow. The bench as it stood
+before this check passed it. In the other the core reloads the status
+holding registers at once, without its 15-cycle wait. It failed in the first
+reads after each reset.
 
 Two points of the specification were read as follows. A period whose last
 samples wait in the output register or the skid has been read out, so a
@@ -341,33 +357,43 @@ the 0x8000 case is checked in the model only.
 Mutants on release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's mutant and coverage checks were run on the patched copy on
-2026-12-23 with ``signoff run signoff/pechora_ofdm_1_1.toml --only
-mutants,coverage -j 4``. Both passed. Lines reached 99.0% and branches 97.9%.
-With the default seed the draw has one mutant in the new logic (the cut-off
-mark in ``output_stage``), and ``backpressure`` catches it. To draw more of the
-new logic we also ran seeds 2 and 3 (``--seed N``). Seed 2 draws three
-mutants in it, and the bench catches two. The third led to the skid case
-above and survives it too, for the reason in the table. Seed 3 was run before
-the skid and ``iq_ready``-high cases were added and draws nothing in the new
+Sign-off's mutant and coverage checks were run on the patched copy with
+``signoff run signoff/pechora_ofdm_1_1.toml --only mutants,coverage -j 4``
+once the accounting ran in two stages, still with one magnitude register.
+Both passed. Lines reached 99.3% and branches 98.1%. With the default seed
+the draw has one mutant in the new logic (the cut-off mark in
+``output_stage``), and ``backpressure`` catches it. To draw more of the new
+logic we also ran seeds 2 and 3 (``--seed N``). Seed 2 was run again on the
+present RTL, with \|I\| and \|Q\| registered apart, and with the exact
+checks after a core reset. It draws four mutants in the new logic, and the
+bench catches two (``empty_end`` and ``previous_waiting`` in
+``backpressure``). The other two survive for the reasons in the table
+below. Its two mutants on the status reload after a core reset
+(``settled`` and ``status_load``) are caught by the ``PEAK`` reads of
+``reset_core``. Seed 3 was run on the first, single-stage RTL, before the
+skid and ``iq_ready``-high cases were added, and draws nothing in the new
 logic.
 
 .. table:: Mutants on release 1.1
 
-   ======= =============== ================= =====================================
-   seed    all modules     control logic     in the new logic
-   ======= =============== ================= =====================================
-   default 27 of 30 (90%)  15 of 20 (75%)    1 drawn, 1 caught
-   2       27 of 30 (90%)  17 of 20 (85%)    3 drawn, 2 caught
-   3       25 of 30 (83%)  17 of 20 (85%)    none drawn
-   ======= =============== ================= =====================================
+   ======= ============= =============== ================= =====================================
+   seed    RTL           all modules     control logic     in the new logic
+   ======= ============= =============== ================= =====================================
+   default one register  27 of 30 (90%)  15 of 20 (75%)    1 drawn, 1 caught
+   2       two registers 27 of 30 (90%)  18 of 20 (90%)    4 drawn, 2 caught
+   3       single stage  25 of 30 (83%)  17 of 20 (85%)    none drawn
+   ======= ============= =============== ================= =====================================
 
 The survivors of the default seed are those of release 1.0 in the table of
-survivors above. Seed 3 falls under the bar of 85% with survivors in the
-interleaver, mapper, configuration crossing, reset synchronizer and
-transform engine, all outside the new logic.
+survivors above. Seed 2 also leaves the never-reset ``frame_release`` of
+the mapper, ``stage1`` of the core reset synchronizer stuck at 1 and
+``plan_half`` stuck at 1 in ``plan_complete`` of the transform engine,
+which lie outside the new logic and were not chased. Seed 3 falls under the
+bar of 85% with survivors in the interleaver, mapper, configuration
+crossing, reset synchronizer and transform engine, all outside the new
+logic.
 
-.. table:: Survivor in the new logic that the ports cannot show
+.. table:: Survivors in the new logic that the ports cannot show
 
    =================================== =======================================================
    mutant                              why no port shows it
@@ -379,8 +405,15 @@ transform engine, all outside the new logic.
                                        taper(y[1023], 6), which is 0 unless \|y[1023]\| is at
                                        least 2,731. It is 0 in all 32 symbols of the
                                        backpressure frame.
+   ``magnitude_i[14]`` stuck at 0 in   Bit 14 is set only for \|I\| of 16,384 or more. The
+   ``sample_i_magnitude``              largest \|I\| or \|Q\| that we found in the model is
+   (``output_stage``)                  15,158, for a frame whose data subcarriers all carry
+                                       the same 64-QAM point, at an iteration count of 0, so
+                                       that they add in phase.
    =================================== =======================================================
 
-One branch of the new logic stays unreached: a cut-off in the very cycle that
+One case of the new logic stays unreached: a cut-off in the very cycle that
 transfers the last sample of the period before. The bench cannot place a
-transfer on that cycle from the ports.
+transfer on that cycle from the ports. Since the two-stage change this case
+is a term of ``sample_zero`` rather than a branch, so the coverage figure no
+longer shows it.
