@@ -295,6 +295,7 @@ Pechora-OFDM verification).
      - low
      - The interface row gives the cycle of the last transfer and the two
        core cycles after it.
-     - Not covered by a test: the bench puts no core reset within three
-       cycles of a last transfer. The row follows from the RTL read cycle
-       by cycle.
+     - ``+test=reset_core``, its third core reset, which falls 1.5 core
+       cycles after the edge that transfers a period's last sample: every
+       read shows the value of the period before and then 0, never the
+       lost one. Only this one point of the window is tested.

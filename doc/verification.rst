@@ -304,11 +304,12 @@ accepted.
                   waits, once on ``iq_data`` and once in the skid, where ``PEAK`` must read
                   0, and a period cut with ``iq_ready`` high, which ends at the cut-off
                   (210 samples sent)
-   reset_core     before, during and in the first cycle after each of the two core resets,
+   reset_core     before, during and in the first cycle after each of the three core resets,
                   24 back-to-back reads after each, after the status crossing has run
                   (0), and after the periods that follow
-   reset_fabric   before the second fabric reset, in the first cycle after it (0), after the
-                  next status capture, and at the end
+   reset_fabric   before the second fabric reset, in the first cycle after it (0), 24
+                  back-to-back reads after it (0, the value from before the period, then the
+                  period's value), and at the end
    ahb            reset value, ERROR for a write, a halfword read and a misaligned read of
                   ``PEAK``, and for 0x038, which stays unmapped
    levels, frames once at the end of the compared periods
@@ -336,9 +337,27 @@ only once. In our runs 0 first shows in the fifth or sixth read. In
 ``reset_fabric`` the second fabric reset is timed from the draining period,
 so that the period ends while the fabric is in reset. A ``PEAK`` read and
 an ``ID`` read are captured in the first cycle after ``fabric_rst_n`` rises.
-``PEAK`` must read 0 after the wait states, and the period's value must show
-after the next status capture. The first fabric reset still has
-``THRESHOLD`` in its first cycle, as in release 1.0.
+``PEAK`` must read 0 after the wait states. The core does not reload the
+status holding registers while the fabric is in reset, so the first status
+capture after it brings the value from before the period ended and the second
+one brings the period's value. The bench cannot see the capture edges at the
+ports, so 24 reads of ``PEAK`` follow back to back, and they must show 0, the
+value from before, and then the period's value, in that order and each change
+once. The period must end at least 8 core cycles after ``fabric_rst_n`` falls,
+well after the core can have seen the acknowledge fall, and the two values
+must differ from each other and from 0. In our run the period ends 236 ns into
+the reset, the value from before (0x0B22) shows from the second of the 24
+reads and the period's value (0x0BF5) from the eighth. The first fabric reset
+still has ``THRESHOLD`` in its first cycle, as in release 1.0.
+
+The third core reset of ``reset_core`` falls one and a half core cycles after
+the edge that transfers the last sample of the last period, at the falling
+edge of ``core_clk`` before the second rising edge. That is inside the window
+of the interface row, so the period's value (0x0B0A) must never reach the
+fabric. Reads during the reset, in the first cycle after it and in the 24 reads
+that follow must show the value of the period before (0x0AA4) and then 0, and
+none may show the lost value. The other two cycles of the window are not
+tried.
 
 We ran ``reset_core`` on two faulty copies of the patched RTL. In one the
 fabric copy of ``PEAK`` is cleared when the core reset ends, as R22 of the
@@ -347,6 +366,16 @@ each core reset and in the first reads that follow. The bench as it stood
 before this check passed it. In the other the core reloads the status
 holding registers at once, without its 15-cycle wait. It failed in the first
 reads after each reset.
+
+We also ran ``reset_fabric`` on a copy in which the core reloads the status
+holding registers in every cycle while its request is unanswered, so that a
+period ending during a fabric reset is in the first capture after it. It
+failed with ``PEAK never read 0x0b22 after the second fabric reset``, since
+the reads went from 0 straight to the period's value. The bench as it stood
+before the back-to-back reads passed it. A copy in which a core reset does not
+clear the core's ``PEAK`` fails ``reset_core`` already at the first core reset,
+so it does not single out the third one. We have no faulty copy that differs
+only inside the window.
 
 Two points of the specification were read as follows. A period whose last
 samples wait in the output register or the skid has been read out, so a
@@ -359,11 +388,12 @@ Mutants on release 1.1
 
 Sign-off's mutant and coverage checks were run on the patched copy with
 ``signoff run signoff/pechora_ofdm_1_1.toml --only mutants,coverage -j 4``
-once the accounting ran in two stages, still with one magnitude register.
-Both passed. Lines reached 99.3% and branches 98.1%. With the default seed
-the draw has one mutant in the new logic (the cut-off mark in
-``output_stage``), and ``backpressure`` catches it. To draw more of the new
-logic we also ran seeds 2 and 3 (``--seed N``). Seed 2 was run again on the
+on the present RTL, with \|I\| and \|Q\| registered apart. Both passed.
+Lines reached 99.3% and branches 98.1%. With the default seed the draw has
+two mutants in the new logic, the cut-off mark, which ``backpressure``
+catches, and the compare of \|Q\| with \|I\|, which ``iterations``
+catches. To draw more of the new logic we also ran seeds 2 and 3
+(``--seed N``). Seed 2 was run again on the
 present RTL, with \|I\| and \|Q\| registered apart, and with the exact
 checks after a core reset. It draws four mutants in the new logic, and the
 bench catches two (``empty_end`` and ``previous_waiting`` in
@@ -379,7 +409,7 @@ logic.
    ======= ============= =============== ================= =====================================
    seed    RTL           all modules     control logic     in the new logic
    ======= ============= =============== ================= =====================================
-   default one register  27 of 30 (90%)  15 of 20 (75%)    1 drawn, 1 caught
+   default two registers 27 of 30 (90%)  15 of 20 (75%)    2 drawn, 2 caught
    2       two registers 27 of 30 (90%)  18 of 20 (90%)    4 drawn, 2 caught
    3       single stage  25 of 30 (83%)  17 of 20 (85%)    none drawn
    ======= ============= =============== ================= =====================================

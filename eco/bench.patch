@@ -403,26 +403,80 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
  
      // zero periods while the first frame fills
      while (beats_left() > 300) begin
-@@ -1186,7 +1386,9 @@
+@@ -1185,8 +1385,58 @@
+     record = take_record();
      wait_symbol(1);
      strobe(record);
-     wait_drained();
+-    wait_drained();
 +    check_peak("after the first frame that follows the second core reset");
      check_counters("after the first frame that follows the second core reset");
++
++    // third core reset, one and a half core cycles after the last transfer of the last period
++    reset_after_last_transfer();
++    check_counters("after the third core reset");
 +    note_peak_reads();
++  endtask
++
++  // The core reset falls between the first and second rising edges after the edge that transfers
++  // the period's last sample. The period's value must never reach the fabric: reads show the value
++  // of the period before until the status crossing has run after the reset, and then 0.
++  task automatic reset_after_last_transfer();
++    int value_before;
++    int value_lost;
++    int peak_id;
++    int id_id;
++    int first;
++    realtime transfer_time;
++    if (expect_record.size() != 1) fail($sformatf("bench: %0d periods queued before the third core reset", expect_record.size()));
++    value_before = peak_value[peak_value.size() - 1];
++    wait (expect_record.size() == 0);
++    transfer_time = peak_time[peak_time.size() - 1];
++    if ($realtime != transfer_time) fail("bench timing: the wait for the last transfer woke after its edge");
++    value_lost = peak_value[peak_value.size() - 1];
++    if (value_before == 0 || value_lost == 0 || value_before == value_lost)
++      fail($sformatf("bench: PEAK is 0x%04h before the last period and 0x%04h for it, so the reads cannot tell them apart",
++                     value_before, value_lost));
++
++    // the lost period never becomes PEAK in the fabric
++    @(negedge core_clk);
++    core_reset_begin();
++    void'(peak_time.pop_back());
++    void'(peak_value.pop_back());
++    note($sformatf("core reset %0.2f core cycles after the last transfer, PEAK 0x%04h before it, 0x%04h lost",
++                   ($realtime - transfer_time) / core_period_ns, value_before, value_lost));
++    wait_core(16);
++    expect_peak(value_before, "during the third core reset");
++    fork
++      begin
++        @(posedge core_rst_n);
++        reads_after_core_reset($realtime, ADDR_PEAK, ADDR_ID, peak_id, id_id);
++      end
++      core_reset_end_with_strobe();
++    join
++    judge_reads_after_core_reset(peak_id, id_id, value_before, "in the first cycle after the third core reset");
++    first = ahb_next_id;
++    poll_peak_after_core_reset(value_before, "after the third core reset");
++    for (int id = first; id < ahb_next_id; id++)
++      if (ahb_rdata[id] == 32'(value_lost)) fail($sformatf("PEAK reads 0x%04h of the period lost in the third core reset", value_lost));
++    wait_drained();
++    expect_peak(0, "after the zero period that follows the third core reset");
    endtask
  
    task automatic run_reset_fabric();
-@@ -1196,6 +1398,8 @@
+@@ -1196,6 +1446,12 @@
      int id;
      int status_id;
      int misses_id;
 +    int peak_id;
 +    int draining;
++    int first_poll;
++    int value_before;
++    int value_period;
++    realtime reset_time;
      watchdog_limit = 400000;
      load_case("reset_fabric");
      power_up(8'h81, 1900, 1);
-@@ -1238,7 +1442,7 @@
+@@ -1238,7 +1494,7 @@
      shadow_iterations = 8;
      reg_expect(ADDR_ITERATIONS, 32'd8, "ITERATIONS after fabric reset");
      reg_expect(ADDR_LEVELS, 32'd0, "LEVELS after fabric reset");
@@ -431,7 +485,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
      wait_config();
  
      // the core keeps its last snapshot
-@@ -1251,20 +1455,31 @@
+@@ -1251,20 +1507,40 @@
      strobe(record);
      record = next;
  
@@ -446,15 +500,24 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
      id = ahb_issue(1'b1, 2'b10, 1'b1, ADDR_ITERATIONS, 3'd2, 32'd0, 0);
      ahb_wait(id);
      #3 fabric_rst_n = 1'b0;
++    reset_time = $realtime;
 +    if (period_count != draining) fail("bench timing: the period ended before the second fabric reset");
++    value_before = peak_value[peak_value.size() - 1];
      wait_fabric(4);
 +    wait_period_done(draining);
++    value_period = peak_value[peak_value.size() - 1];
++    check_period_in_fabric_reset(reset_time, peak_time[peak_time.size() - 1], value_before, value_period);
++
++    // PEAK and ID in the first cycle after the reset, then PEAK back to back
 +    peak_id = ahb_issue(1'b1, 2'b10, 1'b0, ADDR_PEAK, 3'd2, 32'd0, 0);
 +    id = ahb_issue(1'b1, 2'b10, 1'b0, ADDR_ID, 3'd2, 32'd0, 0);
++    first_poll = ahb_next_id;
++    for (int k = 0; k < 24; k++) void'(ahb_issue(1'b1, 2'b10, 1'b0, ADDR_PEAK, 3'd2, 32'd0, 0));
      @(posedge fabric_clk);
      #3 fabric_rst_n = 1'b1;
-+    ahb_wait(id);
++    ahb_wait(first_poll + 23);
 +    expect_first_cycle_peak(peak_id, id);
++    poll_peak_after_fabric_reset(first_poll, 24, value_before, value_period);
      shadow_threshold = 3072;
      shadow_iterations = 8;
      wait_fabric(6);
@@ -465,7 +528,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
  
      wait_symbol(2);
      group = take_record();
-@@ -1278,15 +1493,32 @@
+@@ -1278,15 +1554,77 @@
      wait_drained();
      if (period_matched[4] >= 0)
        note($sformatf("after the fabric reset the core ran with %s", describe_period(group + period_matched[4])));
@@ -484,6 +547,51 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
 +      fail($sformatf("ID right behind PEAK after fabric reset reads 0x%08h (error %0d)", ahb_rdata[id_id], ahb_error[id_id]));
 +    if (ahb_time[peak_id] - fabric_release_time < 1.5 * FABRIC_PERIOD)
 +      fail("the read in the first cycle after fabric reset completed before the synchronized reset ended");
++  endtask
++
++  // The period must end well inside the reset, a few core cycles after the core can have seen the
++  // acknowledge fall, and the two values must differ from each other and from 0.
++  task automatic check_period_in_fabric_reset(realtime reset_time, realtime end_time, int value_before,
++                                              int value_period);
++    if (end_time - reset_time < 8.0 * core_period_ns)
++      fail($sformatf("bench timing: the period ended %0.1f ns after the fabric reset fell", end_time - reset_time));
++    if (value_before == 0 || value_before == value_period)
++      fail($sformatf("bench: PEAK is 0x%04h before the period and 0x%04h for it, so the reads cannot tell the captures apart",
++                     value_before, value_period));
++    note($sformatf("period ends %0.1f ns into the fabric reset, PEAK 0x%04h before it and 0x%04h for it",
++                   end_time - reset_time, value_before, value_period));
++  endtask
++
++  // The core does not reload the status holding registers while the fabric is in reset, so the
++  // first capture after it brings the value from before the period ended and the second capture
++  // brings the period's value. The bench cannot see the capture edges, so it reads back to back and
++  // takes the values in order: 0, the value before, then the period's value, each change once.
++  task automatic poll_peak_after_fabric_reset(int first, int reads, int value_before, int value_period);
++    int step = 0;
++    int before_from = -1;
++    int period_from = -1;
++    for (int id = first; id < first + reads; id++) begin
++      int allowed [$];
++      if (step == 0) allowed.push_back(0);
++      if (step <= 1) allowed.push_back(value_before);
++      allowed.push_back(value_period);
++      judge_peak(id, allowed, $sformatf("in poll %0d after the second fabric reset", id - first));
++      if (step < 1 && ahb_rdata[id] == 32'(value_before)) begin
++        step = 1;
++        before_from = id - first;
++      end
++      if (step < 2 && ahb_rdata[id] == 32'(value_period)) begin
++        step = 2;
++        period_from = id - first;
++      end
++    end
++    if (before_from < 0)
++      fail($sformatf("PEAK never read 0x%04h after the second fabric reset, so the first status capture did not carry the value from before the period",
++                     value_before));
++    if (period_from < 0)
++      fail($sformatf("PEAK never read the period's value 0x%04h in %0d polls after the second fabric reset", value_period, reads));
++    note($sformatf("PEAK polled %0d times after the second fabric reset, the value before from poll %0d, the period's from poll %0d",
++                   reads, before_from, period_from));
    endtask
  
    task automatic run_backpressure();
@@ -498,7 +606,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
      logic [31:0] value;
      watchdog_limit = 400000;
      load_case("backpressure");
-@@ -1301,24 +1533,29 @@
+@@ -1301,24 +1639,29 @@
      strobe(ZERO);
      wait_symbol(0);
      interval = symbol_wait_cycles(0) + MAP_CYCLES + 2;
@@ -528,7 +636,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
      wait_core(interval - (core_cycle - strobe_cycle));
      strobe(NOTHING);
      cut_strobe = strobe_cycle;
-@@ -1332,6 +1569,7 @@
+@@ -1332,6 +1675,7 @@
      set_ready(READY_ALWAYS, 100, 1);
      wait_fabric(30);
      reg_read(ADDR_IQ_DROPS, value);
@@ -536,7 +644,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
      delivered = 2 * PERIOD - int'(value);
      if (delivered <= 0 || delivered >= PERIOD) begin
        fail($sformatf("IQ_DROPS is %0d, expected one whole period and the tail of a cut one", value));
-@@ -1340,13 +1578,27 @@
+@@ -1340,13 +1684,27 @@
      expected_iq_drops = int'(value);
      expect_length[0] = delivered;
  
@@ -564,7 +672,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
  
      if (got_offer[period_start[cut_period] + delivered - 1] > cut_strobe + 2048 + 40)
        fail($sformatf("the cut period's last sample was offered %0d cycles after the strobe",
-@@ -1368,7 +1620,103 @@
+@@ -1368,7 +1726,103 @@
      strobe(ZERO);
      expected_iq_drops = 65535;
      wait_drained();
@@ -668,7 +776,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
    endtask
  
    task automatic expect_error(logic [1:0] trans, bit write, logic [11:0] addr, logic [2:0] size, logic [31:0] data,
-@@ -1385,7 +1733,7 @@
+@@ -1385,7 +1839,7 @@
      power_up(0, 3072, 8);
  
      // reset values
@@ -677,7 +785,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
      reg_expect(ADDR_THRESHOLD, 32'h0000_0C00, "THRESHOLD reset value");
      reg_expect(ADDR_ITERATIONS, 32'd8, "ITERATIONS reset value");
      reg_expect(ADDR_LEVELS, 32'd0, "LEVELS reset value");
-@@ -1395,6 +1743,7 @@
+@@ -1395,6 +1849,7 @@
      reg_expect(ADDR_SYM_MISSES, 32'd0, "SYM_MISSES reset value");
      reg_expect(ADDR_IQ_DROPS, 32'd0, "IQ_DROPS reset value");
      reg_expect(ADDR_SYMBOL_CYCLES, 32'd0, "SYMBOL_CYCLES reset value");
@@ -685,7 +793,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
  
      // unused bits
      reg_write(ADDR_THRESHOLD, 32'hFFFF_FFFF);
-@@ -1415,7 +1764,8 @@
+@@ -1415,7 +1870,8 @@
  
      // error responses change nothing
      expect_error(2'b10, 1'b0, 12'h014, 3'd2, 32'd0, "read of unmapped 0x014");
@@ -695,7 +803,7 @@ diff -ruN a/tb/pechora_tb.sv b/tb/pechora_tb.sv
      expect_error(2'b10, 1'b0, 12'hFFC, 3'd2, 32'd0, "read of unmapped 0xFFC");
      expect_error(2'b10, 1'b1, 12'h804, 3'd2, 32'd1, "write of unmapped 0x804");
      expect_error(2'b10, 1'b1, ADDR_THRESHOLD, 3'd1, 32'd1, "halfword write to THRESHOLD");
-@@ -1427,13 +1777,17 @@
+@@ -1427,13 +1883,17 @@
      expect_error(2'b10, 1'b1, ADDR_STATUS, 3'd2, 32'd3, "write to STATUS");
      expect_error(2'b10, 1'b1, ADDR_ENC_DROPS, 3'd2, 32'd1, "write to ENC_DROPS");
      expect_error(2'b10, 1'b1, ADDR_SYMBOL_CYCLES, 3'd2, 32'd1, "write to SYMBOL_CYCLES");

@@ -357,6 +357,58 @@ for { set pass 0 } { $pass < 40 } { incr pass } {
     }
   }
 }
+
+# Each unit's cloud is scaled about its anchor to the radius that the free
+# sites around the anchor need for its cells. The relaxation draws a unit's
+# cells into a small knot, and in run G3 the legalizer then spread them over
+# up to 132 um in the order it met them, so that neighbours in the logic were
+# not neighbours on the die.
+set window [expr {150 * 1000}]
+dict for {unit anchor} $unit_anchor {
+  lassign $anchor anchor_x anchor_y
+  set members {}
+  set area 0.0
+  foreach inst $new_insts {
+    if { [dict get $eco_cell_units [$inst getName]] eq $unit } {
+      lappend members $inst
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set used 0.0
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] ni {LOCKED FIRM} } {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [expr {min([$box xMax], $anchor_x + $window) - max([$box xMin], $anchor_x - $window)}]
+    set height [expr {min([$box yMax], $anchor_y + $window) - max([$box yMin], $anchor_y - $window)}]
+    if { $width > 0 && $height > 0 } {
+      set used [expr {$used + double($width) * $height}]
+    }
+  }
+  set free [expr {max(0.05, 1.0 - $used / (4.0 * $window * $window))}]
+  set spread 0.0
+  foreach inst $members {
+    lassign [dict get $position [$inst getName]] x y
+    set spread [expr {$spread + double($x - $anchor_x) ** 2 + double($y - $anchor_y) ** 2}]
+  }
+  set spread [expr {sqrt($spread / max(1, [llength $members]))}]
+  # a disc of radius r has an rms radius of r / sqrt(2)
+  set needed [expr {sqrt($area / (3.14159 * $free)) / sqrt(2.0)}]
+  set scale [expr {$spread > 0 ? max(1.0, $needed / $spread) : 1.0}]
+  foreach inst $members {
+    lassign [dict get $position [$inst getName]] x y
+    set x [expr {int($anchor_x + $scale * ($x - $anchor_x))}]
+    set y [expr {int($anchor_y + $scale * ($y - $anchor_y))}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    dict set position [$inst getName] [list $x $y]
+  }
+  utl::info FLW 624 [format "%s: %d cells, %.0f um2, %.0f%% free near the anchor, cloud scaled %.2f times to %.0f um rms" \
+    $unit [llength $members] [expr {$area / 1e6}] [expr {100 * $free}] $scale [expr {$scale * $spread / 1000.0}]]
+}
+
 foreach inst $new_insts {
   lassign [dict get $position [$inst getName]] x y
   $inst setLocation $x $y
