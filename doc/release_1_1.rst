@@ -133,32 +133,39 @@ holding registers and the new flip-flops join existing chains.
 Targets of the ECO
 ------------------
 
-The targets follow from the size of the patch, as ``eco/cone_patch.py`` and
-the first pass of ``eco/peak_eco.tcl`` count it on the 1.0 database. The
-copied cones hold 661 gates, buffers passed through. With the 67 new
-flip-flops and 17 ties for the reset pins of the flip-flops without a reset,
-the patch adds 745 cells. The old read multiplexer of ``ahb_hrdata[15:0]``
-and the old address decode of ``data_error`` leave 175 cells without a load,
-diodes included, which the patch removes. 1,033 nets gain, lose or move a
-pin.
+The targets follow from the size of the patch, as ``eco/cone_patch.py``
+counts it on the rebuilt 1.0 database (``build/eco/patch/cone_patch.rpt``).
+The copied cones of the two-stage RTL hold 736 gates, buffers passed
+through. With the 101 new flip-flops and 17 ties for the reset pins of the
+flip-flops without a reset, the patch adds 854 cells. The old read
+multiplexer of ``ahb_hrdata[15:0]`` and the old address decode of
+``data_error`` are the same as in the first version of the patch, which
+left 175 cells without a load, diodes included, and 1,050 nets to route
+for 750 added cells (run G3). Scaled to 854 cells, that is about 1,200
+nets.
 
-The timing ECO stage of 1.0 then repairs what the patch broke. On release
-1.0 one round of it added 479 cells and touched 297 nets over the whole
-block, starting from 0.193 ns of hold to win. Here it starts from a design
-that met timing everywhere but in the new logic, so we allow about a third
-of that.
+Two repairs add to that. The repair before routing buffers the nets of
+the copied gates, which come without their buffers. In run G2 the copy
+had 51 fanout misses, and the synthesized netlist has about one buffer for
+every gate, so we allow 150 buffers for the new logic, each adding a net.
+The timing ECO stage of 1.0 then finishes the work. On release 1.0 one round
+of it added 479 cells and touched 297 nets over the whole block, starting
+from 0.193 ns of hold to win. Here it starts from a design that met timing
+everywhere but in the new logic, so we allow about a third of its cells
+and its whole net count.
 
 .. table:: Targets of the release 1.1 ECO (sign-off figures of the frozen check)
 
-   ================= ======= =========================================================
+   ================= ======= ==================================================================
    figure            at most reason
-   ================= ======= =========================================================
-   ``cells_added``   900     745 from the patch, up to 155 repair buffers and diodes
+   ================= ======= ==================================================================
+   ``cells_added``   1,200   854 from the patch, up to 15 leaf buffers, 150 buffers from the
+                             repair before routing and 160 from the timing ECO
    ``cells_removed`` 200     175 from the patch, up to 25 buffers removed by repair
-   ``cells_resized`` 150     repair of the new logic and of the old gates it loads
+   ``cells_resized`` 150     repair of the old gates that the new logic loads
    ``cells_moved``   50      old cells are locked in the patch; only resized ones move
-   ``nets_rerouted`` 1,600   1,033 from the patch, the rest from repair
-   ================= ======= =========================================================
+   ``nets_rerouted`` 1,800   about 1,200 from the patch, 300 from each repair
+   ================= ======= ==================================================================
 
 Status
 ------

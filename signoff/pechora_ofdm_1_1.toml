@@ -113,7 +113,7 @@ reason = "AHB-Lite: htrans[0] only tells SEQ from NONSEQ, which this slave treat
 # ECO targets, from the size of the patch (Pechora-OFDM release 1.1, targets of the ECO)
 [[goal]]
 figure = "cells_added"
-max = 900
+max = 1200
 
 [[goal]]
 figure = "cells_removed"
@@ -129,4 +129,4 @@ max = 50
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1600
+max = 1800
