@@ -817,14 +817,9 @@ close $stream
 estimate_parasitics -placement
 utl::info FLW 620 [format "placed patch: setup %.3f ns (TNS %.3f)" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+# Old cells on a changed net stay free, since the resizer cannot buffer in
+# front of a held load (RSZ-3006 in the first try of run G4).
 set edited [snapshot $block]
-set held_cells {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "LOCKED" } {
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
-  }
-}
 set held_nets {}
 foreach net [$block getNets] {
   set name [$net getName]
@@ -833,8 +828,37 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
+set held_cells {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] ne "LOCKED" } {
+    continue
+  }
+  set free 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch] } {
+      set free 1
+      break
+    }
+  }
+  if { !$free } {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0.2 -skip_last_gasp -verbose
+
+# a resized old cell moves with the new ones, since it may have grown over its
+# neighbour
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "LOCKED" && [dict exists $edited inst $name]
+       && [lindex [dict get $edited inst $name] 0] ne [[$inst getMaster] getName] } {
+    $inst setPlacementStatus PLACED
+    utl::info FLW 625 "$name resized to [[$inst getMaster] getName]"
+  }
+}
 detailed_placement
 foreach inst $held_cells {
   $inst setDoNotTouch 0
