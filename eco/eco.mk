@@ -103,6 +103,12 @@ eco-layout: flow-inputs back-inputs eco-patch
 		echo $(PEAK_HASH) > $(PEAK_RESULTS)/peak_inputs.sha; \
 	fi
 
+# pictures of the change on the 1.1 layout
+.PHONY: eco-picture
+
+eco-picture: eco-layout
+	cd $(PROJECT_ROOT) && $(PEAK_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/peak_picture.tcl RUN_LOG_NAME_STEM=6_picture
+
 # sign-off of release 1.1
 # The sign-off command in both modes at every corner on the 1.1 layout, the
 # project's own checks on the files that it exported (the SRAM clock lead
