@@ -308,6 +308,7 @@ for { set pass 0 } { $pass < 40 } { incr pass } {
     set x 0.0
     set y 0.0
     set count 0
+    set unit [dict get $eco_cell_units [$inst getName]]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
@@ -320,6 +321,12 @@ for { set pass 0 } { $pass < 40 } { incr pass } {
         }
         set other_name [$other_inst getName]
         if { [dict exists $position $other_name] } {
+          # New logic of another unit is left out. In run G4 it drew
+          # period_peak 300 um west, toward the status holding registers,
+          # and away from the logic that feeds it.
+          if { [dict get $eco_cell_units $other_name] ne $unit } {
+            continue
+          }
           set point [dict get $position $other_name]
         } else {
           # a wide old net counts only at its driver
@@ -339,7 +346,6 @@ for { set pass 0 } { $pass < 40 } { incr pass } {
         incr count
       }
     }
-    set unit [dict get $eco_cell_units [$inst getName]]
     if { $count > 0 } {
       lassign [dict get $unit_anchor $unit] anchor_x anchor_y
       set x [expr {$x + $count * $anchor_x}]
@@ -847,7 +853,9 @@ foreach inst [$block getInsts] {
   }
 }
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 0.2 -skip_last_gasp -verbose
+# The margin covers the placement estimate's optimism: in run G4 it read
+# -0.02 ns where the routed extraction read -3.44 ns on the same logic.
+repair_timing -setup -setup_margin 1.0 -skip_last_gasp -verbose
 
 # a resized old cell moves with the new ones, since it may have grown over its
 # neighbour
