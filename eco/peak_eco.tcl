@@ -820,6 +820,21 @@ close $stream
 # which buffers no long net on a routed database, and started it at
 # -12.7 ns. Old cells and the nets whose pins did not change are held, so
 # that only the new logic and the nets it joins are sized and buffered.
+# The repair sees the platform's wire parasitics scaled by 1.8. On run G4 the
+# routed extraction of the new nets at the slow corner read 1.45 times the
+# placement estimate at the median and 2.1 times at the 90th percentile (the
+# router detours in the routed block, and the corner adds 12%), and the
+# estimate read -0.02 ns of setup where the extraction read -3.44 ns.
+proc scaled_wire_rc { factor } {
+  set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set text [read $stream]
+  close $stream
+  if { ![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text -> resistance capacitance] } {
+    utl::error FLW 626 "no signal wire parasitics in the platform's setRC.tcl"
+  }
+  set_wire_rc -signal -resistance [expr {$resistance * $factor}] -capacitance [expr {$capacitance * $factor}]
+}
+scaled_wire_rc 1.8
 estimate_parasitics -placement
 utl::info FLW 620 [format "placed patch: setup %.3f ns (TNS %.3f)" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
@@ -853,9 +868,7 @@ foreach inst [$block getInsts] {
   }
 }
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-# The margin covers the placement estimate's optimism: in run G4 it read
-# -0.02 ns where the routed extraction read -3.44 ns on the same logic.
-repair_timing -setup -setup_margin 1.0 -skip_last_gasp -verbose
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp -verbose
 
 # a resized old cell moves with the new ones, since it may have grown over its
 # neighbour
