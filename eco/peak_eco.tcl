@@ -867,6 +867,33 @@ foreach inst [$block getInsts] {
     lappend held_cells $inst
   }
 }
+
+# Old endpoints are left out of the setup repair, since at the scaled wire
+# parasitics thousands of old paths fail that the old cells and nets, held,
+# cannot mend (run G6 spent its passes on them and stopped with ODB-0373).
+# The false paths stay in this session only, and the variant's SDC is the
+# start SDC.
+set new_names {}
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
+set old_registers {}
+foreach cell [all_registers] {
+  set name [[sta::sta_to_db_inst $cell] getName]
+  if { ![dict exists $new_names $name] && ![string match u_registers.data_error* $name] } {
+    lappend old_registers $cell
+  }
+}
+set old_endpoints [get_pins -of_objects $old_registers -filter "direction==input"]
+set old_outputs {}
+foreach port [all_outputs] {
+  if { ![string match {ahb_hrdata*} [get_full_name $port]] } {
+    lappend old_outputs $port
+  }
+}
+set_false_path -setup -to [concat $old_endpoints $old_outputs]
+utl::info FLW 627 "[llength $old_endpoints] old register and macro inputs and [llength $old_outputs] ports left out of the setup repair"
+utl::info FLW 628 [format "new logic at the scaled parasitics: setup %.3f ns (TNS %.3f)" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0.3 -skip_last_gasp -verbose
 
@@ -962,4 +989,4 @@ global_connect
 check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_0_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
