@@ -57,4 +57,11 @@ extraction at sign-off's corners), since none reached sign-off.
    G3    4d545d3 ECO round 1      -12.733    -380.508    +0.020   n/a   0     1.1 patch with unit anchors,    release_1_1.rst
                                                                               before the timing ECO; equiv
                                                                               and frozen pass
+   G4    c0d3cc6 ECO round 1      -3.437     -92.154     -0.007   n/a   0     two-stage RTL, repair before    release_1_1.rst
+                                                                              routing on the placement
+                                                                              estimate; stopped in round 1
+   G5    7e20e75 detailed route   n/a        n/a         n/a      n/a   n/a   cross-unit pull left out, 1.0   release_1_1.rst
+                                                                              ns margin; stopped
+   G6    f96a749 repair           n/a        n/a         n/a      n/a   n/a   scaled wire parasitics,         release_1_1.rst
+                                                                              ODB-0373 on an old path
    ===== ======= ================ ========== =========== ======== ===== ===== =============================== =====================

@@ -1,4 +1,4 @@
-Release 1.1 ECO runs (G1 to G3)
+Release 1.1 ECO runs (G1 to G7)
 ===============================
 
 The PEAK register of release 1.1 goes into the routed 1.0 database of run
@@ -95,15 +95,83 @@ parasitics read +1.42 ns for the whole block on G2's patched database) but
 leaves nothing for wire. The timing ECO's first round went on from
 there.
 
-What follows from G3
---------------------
+What followed from G3
+---------------------
 
-The ECO of release 1.1 is not signed off. The next changes are, in order:
+The RTL now runs the accounting in two stages (design review R24): the
+first registers \|I\| and \|Q\| of the transferred sample, the second
+compares them with each other and with the running maximum. Synthesis of
+the changed RTL with ideal wires reads +3.35 ns of setup into the first
+stage and +5.31 ns into the second. The ECO repairs slew, capacitance and
+setup of the new logic on placement parasitics before the detailed route,
+with the old cells and the nets whose pins did not change held. Placing the
+copied cells with the placer was not tried.
 
-* RTL: register the sample's magnitude when the output register loads, so
-  that the running maximum compares a registered 16-bit value. That halves
-  the path and is a change to the plan, which then gets its own review.
-* ECO: place the copied cells with the placer (the old cells fixed) instead
-  of legalizing a point cloud, and repair on global-route parasitics before
-  the detailed route, as the flow does, so that the 1.0 timing ECO stage
-  only finishes the work.
+Runs G4 to G7 start from a rebuild of release 1.0 in this build folder. Its
+timing ECO stage read exactly F15's lines (before: setup +0.454 ns, hold
+-0.193 ns; after round 1: +0.451 ns, +0.042 ns; 479 instances, 297 nets),
+so the rebuild is F15's database. The patch of the two-stage RTL holds 736
+gates, 101 flip-flops and 17 ties.
+
+G4: repair before routing, placement estimate too kind
+------------------------------------------------------
+
+G4 repaired on the placement estimate with 0.2 ns of setup margin. Its first
+try stopped in ``repair_design`` with ``RSZ-3006`` (no buffer in front of a
+held load), so old cells on a changed net are no longer held. Then::
+
+   [INFO FLW-0620] placed patch: setup -1.024 ns (TNS -40.939)
+   [INFO RSZ-0038] Inserted 123 buffers in 68 nets.
+   [INFO FLW-0621] repaired patch: setup -0.024 ns (TNS -0.153)
+   [INFO FLW-0605] 1006 cells added (863 from the patch), 175 removed, 1011 new or moved; 1313 nets to route
+
+The patch routed with no violation after one antenna round, but the first
+extraction of the timing ECO stage read::
+
+   [INFO FLW-0592] before the ECO: setup -3.437 ns (TNS -92.154), hold -0.007 ns, 0 slew and 1 capacitance violations
+
+The worst path runs from ``sample_q_magnitude[15]`` through the second
+stage into ``period_peak[13]``, with X1 gates on nets of 0.07 to 0.09 pF
+and slews up to 1.3 ns. On the same database the placement estimate read
++0.10 ns for that path. Two causes show in the database. ``period_peak[13]``
+sat at x = 1,759 um, 300 um west of the logic that feeds it, drawn toward
+the status holding registers that its output reaches. And the routed nets
+of the new logic carry more than the estimate gives: over its 837 nets the
+extraction read 1.29 times the estimated wire capacitance at the median and
+1.88 times at the 90th percentile, before the slow corner's 1.12. We
+stopped G4 in the detailed route of its first timing ECO round, to free the
+cores for the next run.
+
+G5 and G6: placement and scaled parasitics
+------------------------------------------
+
+G5 left out, when placing a cell, the new logic of another unit, so that
+``period_peak`` stays with its logic and the long wire goes to the status
+holding registers, whose path has the whole cycle. It repaired with 1.0 ns
+of margin and reached -0.061 ns on the estimate. It was stopped in its
+detailed route once G6's change was ready.
+
+G6 repaired on the platform's wire parasitics scaled by 1.8, the measured
+ratio above with the corner's 12%. At that scale thousands of old paths
+fail as well (TNS -1,302 ns), and the setup repair spent its passes on them
+and stopped with ``ODB-0373`` on a held old net.
+
+G7: old endpoints left out of the repair
+----------------------------------------
+
+G7 makes every old register, macro and port endpoint a false path for the
+setup repair before routing, in that session only (the variant's SDC is the
+start SDC), so that the repair at the scaled parasitics works on the new
+logic::
+
+   [INFO FLW-0627] 28122 old register and macro inputs and 52 ports left out of the setup repair
+   [INFO FLW-0628] new logic at the scaled parasitics: setup -5.606 ns (TNS -360.801)
+   [INFO RSZ-0038] Inserted 149 buffers in 76 nets.
+   [INFO RSZ-0040] Inserted 76 buffers.
+   [INFO RSZ-0051] Resized 224 instances: 224 up, 0 up match, 0 down, 0 VT
+   [INFO FLW-0621] repaired patch: setup -1.623 ns (TNS -84.898)
+   [INFO FLW-0605] 1087 cells added (862 from the patch), 175 removed, 1104 new or moved; 1420 nets to route
+
+The worst endpoints left are the scan enables of the new flip-flops, which
+the flow's SDC times from ``scan_en`` at the core period while sign-off
+holds ``scan_en`` at 0 in the functional mode and shifts at 25 MHz.
