@@ -82,7 +82,13 @@ ECO_FLOW_WORK = $(ECO_WORK)/flow
 PEAK_RESULTS = $(ECO_FLOW_WORK)/results/ihp-sg13g2/pechora_ofdm/peak
 PEAK_ORFS = $(ORFS) WORK_HOME=$(ECO_FLOW_WORK) FLOW_VARIANT=peak
 PEAK_HASH = $(shell cd $(PROJECT_ROOT) && { sha256sum $(ECO_START)/6_final.odb | cut -c1-64; \
-	cat $(ECO_PATCH_TCL) eco/peak_eco.tcl flow/eco.tcl scripts/eco_extract.tcl 2>/dev/null; } | sha256sum | cut -c1-16)
+	cat $(ECO_PATCH_TCL) eco/peak_eco.tcl flow/eco.tcl scripts/eco_extract.tcl 2>/dev/null; echo $(PEAK_SETUP_MOVES); } \
+	| sha256sum | cut -c1-16)
+
+# The timing ECO stage's setup repair does not rebuffer here: on runs G2 and
+# G7 it stopped with RSZ-0074 on a net of the patch whose global route did not
+# reach all its pins.
+PEAK_SETUP_MOVES = unbuffer,sizedown,sizeup,swap,clone
 
 # The 1.0 stages are keyed on their inputs' content by flow-inputs and
 # back-inputs, which remove stale results, and the 1.0 flow runs only when its
@@ -98,7 +104,8 @@ eco-layout: flow-inputs back-inputs eco-patch
 		cp $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(PEAK_RESULTS)/ && \
 		cd $(PROJECT_ROOT) && $(PEAK_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/peak_eco.tcl \
 			RUN_LOG_NAME_STEM=6_0_peak ECO_PATCH=$(ECO_PATCH_TCL) && \
-		$(PEAK_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SPEF_DIR= && \
+		$(PEAK_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SPEF_DIR= \
+			SETUP_MOVE_SEQUENCE=$(PEAK_SETUP_MOVES) && \
 		$(PEAK_ORFS) do-6_report do-gds && \
 		echo $(PEAK_HASH) > $(PEAK_RESULTS)/peak_inputs.sha; \
 	fi
