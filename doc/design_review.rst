@@ -216,10 +216,15 @@ Pechora-OFDM verification).
        334 to 369, and shift time grows by about 10%. The chain lengths in
        the integration notes were then out of date.
      - low
-     - No change to the stitching: every chain stays under the 400 of the
-       plan, and no chain end moves. The integration notes give the chain
-       lengths of release 1.1 as the scan shift check reports them.
-     - The project's scan shift check on the release 1.1 netlist.
+     - No chain end moves, and every chain stays within the 400 of the
+       plan. With the two-stage RTL the output stage has 69 new flip-flops,
+       so the ECO splits a group of more than 36 by location over two
+       chains. In run G7 chain 4 went from 334 to 369, chain 6 from 334 to
+       368, chain 7 from 333 to 349 and chain 15 from 169 to 185, as the
+       ECO traced them. The integration notes give the chain lengths of
+       release 1.1 as the scan shift check reports them.
+     - The ECO's trace of the chains (run G7); the project's scan shift
+       check on the release 1.1 netlist, not yet run.
    * - R22
      - The interface allowed a read in the first fabric cycle after a core
        reset ends to return 0 for ``PEAK``. That cannot happen: the core

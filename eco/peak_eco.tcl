@@ -520,7 +520,9 @@ foreach entry $new_flops {
     utl::info FLW 602 [format "%s on %s (%.0f um away)" [$inst getName] [[[$best findITerm CLK] getNet] getName] \
       [expr {$best_distance / 1000.0}]]
   } else {
-    dict lappend needy [lindex $entry 3] $inst
+    # by unit as well as clock, since in run G7 one status holding bit at the
+    # west end shared a new leaf with output stage flip-flops 1.7 mm away
+    dict lappend needy [list [lindex [split [$inst getName] .] 0] [lindex $entry 3]] $inst
   }
   [$inst findITerm SCE] connect [[$near findITerm SCE] getNet]
   if { [lindex $reset 0] ne "tie" } {
@@ -543,7 +545,8 @@ foreach entry $new_flops {
 # new leaves
 set leaf_count 0
 set new_leaves {}
-dict for {clock_peers members} $needy {
+dict for {key members} $needy {
+  set clock_peers [lindex $key 1]
   set drivers {}
   foreach peer_name $clock_peers {
     set driver [driver_iterm [[[find_inst $block $peer_name] findITerm CLK] getNet]]

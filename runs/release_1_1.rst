@@ -175,3 +175,94 @@ logic::
 The worst endpoints left are the scan enables of the new flip-flops, which
 the flow's SDC times from ``scan_en`` at the core period while sign-off
 holds ``scan_en`` at 0 in the functional mode and shifts at 25 MHz.
+
+The patch routed with no violation after one antenna round, and the first
+extraction of the timing ECO stage read::
+
+   [INFO FLW-0592] before the ECO: setup -1.544 ns (TNS -23.900), hold -0.075 ns, 0 slew and 0 capacitance violations
+
+against -3.437 ns on G4. The stage's setup repair then reached -0.521 ns
+and stopped the run::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout14084/X' and net 'net14065' at grid (270000, 615600): found route to 1 pins, expected 2
+
+``fanout14084`` is a buffer that the repair before routing added in the
+west, in the bus registers' logic. The same error had stopped G2's second
+round. A second try of the stage on a copy, with the setup repair limited
+to sizing, pin swaps and cloning (``SETUP_MOVE_SEQUENCE``, now in
+``eco/eco.mk``), stopped at the same net, and so did a third with the last
+gasp skipped as well. A try to build the global routes of every net again
+before the stage (every net marked for the incremental router) dropped the
+routed wires, so the extraction found nothing, and a repair session without
+the incremental router stopped with a segmentation fault in the router's
+callback on a resize. None of these is part of the flow.
+
+G7's layout is therefore the patched and routed database before the timing
+ECO stage, taken through the stock final report and GDS steps by hand
+(``do-6_report do-gds`` in the run's own folder). Sign-off of
+``signoff/pechora_ofdm_1_1.toml`` on it, in full with ``-j 8``
+(``build/signoff/pechora_ofdm_1_1``), read::
+
+   FAIL  slack        34 of 39 items passed, 124 s
+           fail setup/func/slow_1p08V_125C: -1.4534 ns (at least 0), u_output.sample_q_magnitude[11]$_DFF_PN0_/Q to u_output.peak_running[13]$_DFF_PN0_/D; 33 of 11289 endpoints miss, by 19.54 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.053487 ns (at least 0), u_config.status_hold[95]$_DFFE_PP_/Q to u_config.status_hold[96]$_DFFE_PP_/SCD; 1 of 11280 endpoints miss, by 0.05349 ns in all
+   FAIL  clocks       14 of 16 items passed, 180 s
+           fail slew/func/typ_1p20V_25C: 235.49 ps (at most 150), u_config.status_hold[96]$_DFFE_PP_/CLK; 1 of 5272 pins over
+   PASS  frozen       6 of 6 items passed, 248 s
+   PASS  gatesim      22 of 22 items passed, 381 s
+   PASS  equiv        6 of 6 items passed, 516 s
+   PASS  lvs          10 of 10 items passed, 622 s
+
+(The hold and slew misses read the same in the shift mode, and hold also
+misses by 0.009 ns at the typical corner.) Every other check that had
+finished by then passed, the bench, crossings, electrical, routing,
+antenna, IR drop and the frozen check among them.
+
+The setup misses are the second stage, from the registered absolute values
+through the compares into ``peak_running`` and ``period_peak``. Its gates
+lie within about 100 um of each other, but a few X1 gates drive routed nets
+of 140 to 160 fF, which at the slow corner cost 1.2 to 1.5 ns each::
+
+     2  143.1609    1.8256    1.5357    5.6936 ^ peak_eco_68563/Y (sg13g2_nor2_1)
+     1  160.0331    1.4894    1.2244   10.3005 v peak_eco_68837/Y (sg13g2_nand2_1)
+
+The pins of the first net span about 90 by 120 um, but at about 0.2 fF a
+micrometre its load is some 700 um of wire, about three times its half
+perimeter. The router takes such nets a long way round through the full
+area beside the output stage, which no estimate before routing sees, and
+the cells themselves sit up to 100 um apart where the logic wants them
+side by side (the picture below). The hold miss is a scan path between two new status holding
+flip-flops, and the slew miss is the clock pin of one of them,
+``status_hold[96]`` at x = 216 um. The ECO grouped the flip-flops without a
+leaf in reach by clock alone, so that bit at the west end shared the new
+leaf ``peak_eco_clkbuf1`` at x = 1,724 um with seven output stage
+flip-flops: its clock arrives over a wire of 1.5 mm. ``eco/peak_eco.tcl``
+now groups them by unit as well.
+
+What follows from G7
+--------------------
+
+* The timing ECO stage must run on the patched database. The next try is
+  to find why the global route of ``net14065`` reaches only one of its
+  pins, for instance by routing the buffers of the repair before routing in
+  a global route of their own, and to repair after the detailed route.
+* The new leaves are grouped by unit (done in ``eco/peak_eco.tcl``, not
+  yet run). The leaf buffers of the output stage hang on branch nets whose
+  drivers are 160 to 550 um away, since the leaves near the output register
+  are full; they are to be checked in the clock report of the next run.
+* The second stage's nets must be routed short: placing the copied cells in
+  free rows away from the output stage's port registers, or repairing on
+  the routed parasitics once the stage above runs.
+
+.. figure:: release_1_1_g7_output_stage.png
+   :width: 600
+
+   Run G7 at the output stage (x 1,700 to 2,166 um, y 380 to 870 um),
+   placement only: copied gates, ties and leaf buffers in orange, new
+   registers in green (``make eco-picture``).
+
+.. figure:: release_1_1_g7_registers.png
+   :width: 600
+
+   Run G7 at the west end (x 80 to 480 um, y 430 to 870 um): the new status
+   holding bits, the fabric copy of PEAK and the read multiplexer.
