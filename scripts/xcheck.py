@@ -28,13 +28,13 @@ def run(command, log):
     return result.stdout
 
 
-def elaborate_rtl(folder):
+def elaborate_rtl(folder, design_file):
     # Icarus cannot parse parts of the RTL (named struct assignment patterns,
     # package imports inside a module), so we simulate the RTL as the synthesis
     # front end elaborates it, before any optimization. If and case statements
     # become multiplexers there, which pass an unknown select on as X where the
     # RTL would take one branch, so this run is the stricter one.
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(design_file.read_text())
     sources = [str(ROOT / name) for name in design["files"]]
     output = folder / "pechora_ofdm_rtl.v"
     script = "; ".join([
@@ -52,7 +52,8 @@ def elaborate_rtl(folder):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("design", help="'rtl' or a gate-level netlist of pechora_ofdm")
+    parser.add_argument("design", help="'rtl', an RTL folder beside its design.json (a patched copy), "
+                        "or a gate-level netlist of pechora_ofdm")
     parser.add_argument("--out", default=str(ROOT / "build/checks/xcheck"))
     parser.add_argument("--cycles", type=int, default=400)
     arguments = parser.parse_args()
@@ -61,12 +62,19 @@ def main():
         if shutil.which(tool) is None:
             sys.exit(f"FAIL: {tool} is not on PATH")
 
+    rtl_folder = arguments.design == "rtl" or Path(arguments.design).is_dir()
     name = "rtl" if arguments.design == "rtl" else Path(arguments.design).stem
+    if rtl_folder and arguments.design != "rtl":
+        name = "rtl_" + "_".join(Path(arguments.design).parts[-3:-1])
     folder = Path(arguments.out) / name
     folder.mkdir(parents=True, exist_ok=True)
-    if arguments.design == "rtl":
-        netlist = elaborate_rtl(folder)
-        label = "the RTL"
+    if rtl_folder:
+        # the files that a patched copy's design.json names are relative to the project root
+        design_file = ROOT / "design.json" if arguments.design == "rtl" else Path(arguments.design).parent / "design.json"
+        if not design_file.is_file():
+            sys.exit(f"FAIL: no design description {design_file}")
+        netlist = elaborate_rtl(folder, design_file)
+        label = f"the RTL of {design_file}"
     else:
         netlist = Path(arguments.design)
         if not netlist.is_file():
