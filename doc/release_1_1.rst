@@ -170,16 +170,18 @@ and its whole net count.
 Status
 ------
 
-The patch routes clean and keeps the function: sign-off's equivalence
-check against the resynthesized RTL and its frozen check passed on the
-patched database of runs G2 and G3. Timing does not close. On run G3 the
-timing ECO stage started from -12.733 ns of setup at the slow corner,
-on the path from the output register through the magnitude and both
-compares into ``period_peak`` (34 gates, spread by the legalizer over up to
-132 um). The 1.1 sign-off run, the 1.1 views and the LEF comparison on a 1.1
-layout are therefore not done, and the targets above are not yet measured.
-The fixes are in the record of the runs (Pechora-OFDM runs, release 1.1):
-a register for the sample magnitude in the RTL, which changes the plan and
-needs its review, and placement and repair of the copied cells before the
-detailed route.
-
+Release 1.1 is not signed off. The patch of the two-stage RTL routes clean
+and keeps the function: on the layout of run G7, sign-off of
+``signoff/pechora_ofdm_1_1.toml`` passes equivalence with the resynthesized
+RTL, the frozen check, the gate-level bench, LVS and IR drop. It misses
+setup by 1.453 ns at the slow corner on 33 endpoints of the second stage,
+where a few X1 gates drive nets that the router took several times their
+half perimeter, hold by 0.053 ns on one scan path between two new status
+holding bits, and the clock pin slew of one of them, which the ECO hung on
+a new leaf 1.5 mm away (since fixed in the script, not yet run). The timing
+ECO stage of 1.0 that should repair these on the routed database stops
+with ``RSZ-0074`` on a buffer of the repair before routing. The record of
+the runs (Pechora-OFDM runs, release 1.1) gives the figures and the next
+steps. The targets above are measured by sign-off's goals check of that
+run, and the 1.1 views and their LEF comparison have not been made from a
+1.1 layout.

@@ -895,6 +895,11 @@ foreach port [all_outputs] {
   }
 }
 set_false_path -setup -to [concat $old_endpoints $old_outputs]
+# The flow's SDC leaves scan_en free, but sign-off holds it at 0 in the
+# functional mode and shifts at 25 MHz. In run G7 the repair spent its
+# buffers on scan_en, and the timing ECO stage then stopped with RSZ-0074 on
+# one of those nets.
+set_false_path -setup -from [get_ports scan_en]
 utl::info FLW 627 "[llength $old_endpoints] old register and macro inputs and [llength $old_outputs] ports left out of the setup repair"
 utl::info FLW 628 [format "new logic at the scaled parasitics: setup %.3f ns (TNS %.3f)" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
