@@ -472,6 +472,11 @@ those of release 1.0.
                                    analysis
    =============================== ===============================================================
 
+The new flip-flops join existing chains, and no chain end moves. On the
+layout of run G7 the project's scan shift check shifts all 16 chains (5,272
+flip-flops): chain 4 has 369, chain 6 has 368, chain 7 has 349 and chain 15
+has 185, and the others are as in release 1.0.
+
 Release 1.1 is not signed off yet (Pechora-OFDM release 1.1, status), so
 its views have not been written from a 1.1 layout. The make targets below
 were tried with the 1.0 layout standing in, where every view read back and

@@ -182,6 +182,9 @@ a new leaf 1.5 mm away (since fixed in the script, not yet run). The timing
 ECO stage of 1.0 that should repair these on the routed database stops
 with ``RSZ-0074`` on a buffer of the repair before routing. The record of
 the runs (Pechora-OFDM runs, release 1.1) gives the figures and the next
-steps. The targets above are measured by sign-off's goals check of that
-run, and the 1.1 views and their LEF comparison have not been made from a
-1.1 layout.
+steps. Sign-off's goals check of that run meets the targets above but
+one: 2,184 nets were rerouted against 1,800, since the detailed router also
+rerouted about 760 neighbours of the 1,420 changed nets. The misses stand
+in ``signoff/pending``. The project's own checks pass on G7's files, and
+the 1.1 views and their LEF comparison have not been made from a 1.1
+layout.

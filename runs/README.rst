@@ -64,4 +64,10 @@ extraction at sign-off's corners), since none reached sign-off.
                                                                               ns margin; stopped
    G6    f96a749 repair           n/a        n/a         n/a      n/a   n/a   scaled wire parasitics,         release_1_1.rst
                                                                               ODB-0373 on an old path
+   G7    8f50e3e sign-off         -1.453     -19.54      -0.053   n/a   0     two-stage RTL, repair at scaled release_1_1.rst
+                                                                              parasitics; layout before the
+                                                                              timing ECO (RSZ-0074); DRC,
+                                                                              LVS, equiv, frozen pass
+   G8    dfdbe1c repair           n/a        n/a         n/a      n/a   n/a   leaves by unit, scan_en out of  release_1_1.rst
+                                                                              the repair
    ===== ======= ================ ========== =========== ======== ===== ===== =============================== =====================

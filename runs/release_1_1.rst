@@ -214,9 +214,44 @@ ECO stage, taken through the stock final report and GDS steps by hand
    PASS  lvs          10 of 10 items passed, 622 s
 
 (The hold and slew misses read the same in the shift mode, and hold also
-misses by 0.009 ns at the typical corner.) Every other check that had
-finished by then passed, the bench, crossings, electrical, routing,
-antenna, IR drop and the frozen check among them.
+misses by 0.009 ns at the typical corner.) The run ended::
+
+   PASS  drc          3 of 3 items passed, 1852 s
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail nets_rerouted: 2184 (at most 1800)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for pechora_ofdm_1_1: run once with --record, and commit it
+   SIGNOFF FAIL pechora_ofdm_1_1 (not signed off): 27 passed; failed: slack, clocks, goals, record; not applicable: rebuilt, levels, faults
+
+Every other check passed, the bench, crossings, electrical, routing,
+antenna, mutants and the frozen check among them. The goals against the
+targets of the change plan:
+
+.. table:: Targets of the ECO on run G7 (sign-off's goals check)
+
+   ================= ======= ========
+   figure            at most G7
+   ================= ======= ========
+   ``cells_added``   1,200   1,087
+   ``cells_removed`` 200     175
+   ``cells_resized`` 150     17
+   ``cells_moved``   50      12
+   ``nets_rerouted`` 1,800   2,184
+   ================= ======= ========
+
+The ECO destroyed the wires of 1,420 nets. The detailed router rerouted
+about 760 neighbours as well, which the estimate of the plan did not
+allow for. The project's own checks, run with ``make -k own-checks
+SIGNOFF_OUT=build/signoff/pechora_ofdm_1_1 XCHECK_RTL=build/eco/src/rtl``,
+all passed on G7: every instance on the approved list, no control output
+unknown after reset in the patched RTL and in the final netlist, the grid
+within its current limits, the SRAM clock leads 0.723 to 0.864 ns at the
+slow corner and 0.332 to 0.400 ns at the fast corner, and a shift through
+all 16 chains (5,272 flip-flops; chains 4, 6, 7 and 15 hold 369, 368, 349
+and 185). The four-state check first stopped on the patched copy's RTL
+folder, which it did not take until ``scripts/xcheck.py`` learned to read
+an RTL folder beside its design description. The misses stand in
+``signoff/pending`` with these figures.
 
 The setup misses are the second stage, from the registered absolute values
 through the compares into ``peak_running`` and ``period_peak``. Its gates
