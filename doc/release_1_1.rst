@@ -42,9 +42,9 @@ bits and ``skid_last``, which, like the registers beside them, need none.
 The magnitude is taken from ``iq_data`` itself, so the new logic reads the
 output register and the link handshake and adds no load to the FIFO or the
 SRAM read path. The accounting runs in two stages (design review R24). The
-first registers \|I\| and \|Q\| of the transferred sample, 0 when none
-is, with whether the cycle ends a period and whether that period's peak is
-0. The second compares the two with each other and with the running maximum
+first registers \|I\| and \|Q\| of the transferred sample (0 when none
+is), whether the cycle ends a period and whether that period's peak is
+zero. The second compares the two with each other and with the running maximum
 and loads ``period_peak`` one core cycle later, so the negation and the
 compares are in different cycles. ``iq_ready`` reaches the 35 first-stage
 registers and ``iq_last`` through the transfer and cut-off decode, and no
@@ -104,11 +104,15 @@ run by ``make eco-layout``:
    between units a millimetre apart (run G2). The fillers are removed
    before and placed again after.
 6. Before routing, slew, capacitance and setup of the new logic are
-   repaired on placement parasitics, with every old cell and every net
-   whose pins did not change held, and the repair's buffers are legalized
-   with the old cells locked. The copied cones come without buffers and at
-   their synthesized sizes, and the timing ECO stage of 1.0 buffers no long
-   net on a routed database (run G3).
+   repaired on placement parasitics, with the old cells and nets that the
+   patch does not touch held, and the repair's buffers are legalized with
+   the old cells locked. The copied cones come without buffers and at their
+   synthesized sizes, and the timing ECO stage of 1.0 buffers no long net
+   on a routed database (run G3). The wire parasitics of this repair are the
+   platform's times 1.8, since the routed nets of the patch carried 1.45
+   times the estimate at the median and 2.1 times at the 90th percentile
+   (run G4). Old endpoints and ``scan_en`` are false paths in that session
+   only, so that the repair works on the new logic alone.
 7. Routing is incremental: global routing starts incrementally, the wires of
    every net whose pins changed or moved are destroyed, global routing ends
    incrementally, and the detailed router routes what changed. Repair of
