@@ -68,6 +68,7 @@ extraction at sign-off's corners), since none reached sign-off.
                                                                               parasitics; layout before the
                                                                               timing ECO (RSZ-0074); DRC,
                                                                               LVS, equiv, frozen pass
-   G8    dfdbe1c repair           n/a        n/a         n/a      n/a   n/a   leaves by unit, scan_en out of  release_1_1.rst
-                                                                              the repair
+   G8    dfdbe1c detailed route   n/a        n/a         n/a      n/a   42    leaves by unit, scan_en out of  release_1_1.rst
+                                                                              the repair; -0.758 ns at scaled
+                                                                              parasitics; stopped in routing
    ===== ======= ================ ========== =========== ======== ===== ===== =============================== =====================

@@ -1,4 +1,4 @@
-Release 1.1 ECO runs (G1 to G7)
+Release 1.1 ECO runs (G1 to G8)
 ===============================
 
 The PEAK register of release 1.1 goes into the routed 1.0 database of run
@@ -273,6 +273,21 @@ leaf in reach by clock alone, so that bit at the west end shared the new
 leaf ``peak_eco_clkbuf1`` at x = 1,724 um with seven output stage
 flip-flops: its clock arrives over a wire of 1.5 mm. ``eco/peak_eco.tcl``
 now groups them by unit as well.
+
+G8: leaves by unit, scan_en out of the repair
+---------------------------------------------
+
+G8 is G7 with the new leaves grouped by unit and ``scan_en`` left out of
+the repair before routing, whose worst endpoints in G7 had been the scan
+enables. The repair then worked on the data paths::
+
+   [INFO FLW-0628] new logic at the scaled parasitics: setup -5.657 ns (TNS -190.810)
+   [INFO FLW-0621] repaired patch: setup -0.758 ns (TNS -15.429)
+   [INFO FLW-0605] 1050 cells added (863 from the patch), 175 removed, 1059 new or moved; 1378 nets to route
+
+Its detailed route stood at 42 to 48 violations from the 3rd to the 8th
+iteration, after 50 minutes, where G7's had reached 0 in about 40. We
+stopped it there, at the end of the session, so G8 has no routed figure.
 
 What follows from G7
 --------------------
