@@ -115,11 +115,23 @@ run by ``make eco-layout``:
    only, so that the repair works on the new logic alone.
 7. Routing is incremental: global routing starts incrementally, the wires of
    every net whose pins changed or moved are destroyed, global routing ends
-   incrementally, and the detailed router routes what changed. Repair of
-   setup, hold, slew and capacitance then runs on the same ECO rounds as
-   the 1.0 timing ECO stage, judged on a fresh extraction at sign-off's
-   corners, with antenna repair after routing.
-8. The stock final report and GDS steps write the 1.1 layout, and sign-off
+   incrementally, and the detailed router routes what changed, with antenna
+   repair after routing. The result is the routed patch.
+8. A timing stage of its own (``eco/peak_timing.tcl``) repairs the new logic
+   on the routed patch. It extracts the routed database at sign-off's
+   corners, buffers every new driver of drive strength 1 or 2 whose routed
+   net loads it with more than 50 fF and whose setup slack is under
+   0.3 ns, then repairs slew, capacitance, setup and hold with the old
+   endpoints as false paths in that session, and routes what changed as in
+   step 7. Nets it does not change keep their extracted parasitics; nets it
+   changes are estimated from placement at the scaled wire parasitics of
+   step 6. Up to two rounds run, each judged on a fresh extraction. The
+   timing ECO stage of 1.0 is not used here: its repair stopped with
+   ``RSZ-0074`` on nets of the patch (runs G2 and G7), and on G7's routed
+   patch the resizer could not buffer the long nets of the second stage
+   (``RSZ-0075``), so that sizing alone left -0.525 ns; the buffers of this
+   stage are placed by the script itself.
+9. The stock final report and GDS steps write the 1.1 layout, and sign-off
    runs ``signoff/pechora_ofdm_1_1.toml`` on it.
 
 Sign-off of 1.1
@@ -152,11 +164,23 @@ Two repairs add to that. The repair before routing buffers the nets of
 the copied gates, which come without their buffers. In run G2 the copy
 had 51 fanout misses, and the synthesized netlist has about one buffer for
 every gate, so we allow 150 buffers for the new logic, each adding a net.
-The timing ECO stage of 1.0 then finishes the work. On release 1.0 one round
-of it added 479 cells and touched 297 nets over the whole block, starting
-from 0.193 ns of hold to win. Here it starts from a design that met timing
-everywhere but in the new logic, so we allow about a third of its cells
-and its whole net count.
+The timing stage then buffers the new drivers that the routed nets load
+too much and repairs what is left. On release 1.0 one round of the 1.0
+timing ECO stage added 479 cells and touched 297 nets over the whole block,
+starting from 0.193 ns of hold to win. Here it starts from a design that
+met timing everywhere but in the new logic, so we allow about a third of
+its cells and its whole net count.
+
+The detailed router does not keep to the nets whose wires were destroyed:
+it reroutes neighbours where it needs their tracks, and sign-off counts
+every net whose wiring differs from 1.0's. The first derivation of
+``nets_rerouted`` (1,800) left that out, and run G7 missed it: 2,184 nets
+were rerouted for 1,420 destroyed, 1.54 times as many. The target is
+derived again with that factor before the next sign-off run: about
+1,200 nets from the patch, 150 from the repair before routing and 200
+from the timing stage (two nets for each of its buffers) make about 1,550
+destroyed nets, and 1.54 times that is about 2,400. G7's miss against the
+first target stays in the record of the runs.
 
 .. table:: Targets of the release 1.1 ECO (sign-off figures of the frozen check)
 
@@ -164,11 +188,13 @@ and its whole net count.
    figure            at most reason
    ================= ======= ==================================================================
    ``cells_added``   1,200   854 from the patch, up to 15 leaf buffers, 150 buffers from the
-                             repair before routing and 160 from the timing ECO
+                             repair before routing and 160 from the timing stage
    ``cells_removed`` 200     175 from the patch, up to 25 buffers removed by repair
    ``cells_resized`` 150     repair of the old gates that the new logic loads
    ``cells_moved``   50      old cells are locked in the patch; only resized ones move
-   ``nets_rerouted`` 1,800   about 1,200 from the patch, 300 from each repair
+   ``nets_rerouted`` 2,400   about 1,550 destroyed (1,200 from the patch, 150 and 200 from
+                             the repairs) and the neighbours that the router reroutes
+                             (1.54 times in all on run G7); first derived as 1,800
    ================= ======= ==================================================================
 
 Status

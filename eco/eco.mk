@@ -72,31 +72,36 @@ eco-patch: eco-synth
 		--tcl $(ECO_PATCH_TCL) --report $(ECO_PATCH_DIR)/cone_patch.rpt
 
 # layout ECO
-# A copy of the database that release 1.0 signed off (the ECO variant of the
-# base run) goes into the variant "peak" of build/eco/flow. eco/peak_eco.tcl
-# applies the patch and routes it, the 1.0 timing ECO stage (flow/eco.tcl,
-# unchanged) repairs on a fresh extraction, and the stock final report and
-# GDS steps follow. The stage is keyed on the start database, the patch and
-# the scripts, and is skipped while they match.
+# Two stages on a copy of the database that release 1.0 signed off (the ECO
+# variant of the base run), in the variant "peak" of build/eco/flow:
+# eco/peak_eco.tcl applies the patch and routes it (6_1_patch.odb), and
+# eco/peak_timing.tcl repairs the new logic on the routed parasitics and
+# routes what it changed (6_1_fill.odb); the stock final report and GDS steps
+# follow. Each stage is keyed on its inputs' content and skipped while they
+# match, so that a change to the timing stage starts from the routed patch.
 ECO_FLOW_WORK = $(ECO_WORK)/flow
 PEAK_RESULTS = $(ECO_FLOW_WORK)/results/ihp-sg13g2/pechora_ofdm/peak
 PEAK_ORFS = $(ORFS) WORK_HOME=$(ECO_FLOW_WORK) FLOW_VARIANT=peak
-PEAK_HASH = $(shell cd $(PROJECT_ROOT) && { sha256sum $(ECO_START)/6_final.odb | cut -c1-64; \
-	cat $(ECO_PATCH_TCL) eco/peak_eco.tcl flow/eco.tcl scripts/eco_extract.tcl 2>/dev/null; echo $(PEAK_SETUP_MOVES); } \
-	| sha256sum | cut -c1-16)
+PEAK_PATCH_HASH = $(shell cd $(PROJECT_ROOT) && { sha256sum $(ECO_START)/6_final.odb | cut -c1-64; \
+	cat $(ECO_PATCH_TCL) eco/peak_eco.tcl 2>/dev/null; } | sha256sum | cut -c1-16)
+PEAK_HASH = $(shell cd $(PROJECT_ROOT) && { echo $(PEAK_PATCH_HASH); \
+	cat eco/peak_timing.tcl eco/start_names.tcl scripts/eco_extract.tcl; \
+	echo $(PEAK_BUFFER_CAP) $(PEAK_BUFFER_SLACK); } | sha256sum | cut -c1-16)
 
-# The timing ECO stage's setup repair does not rebuffer here: on runs G2 and
-# G7 it stopped with RSZ-0074 on a net of the patch whose global route did not
-# reach all its pins.
-PEAK_SETUP_MOVES = unbuffer,sizedown,sizeup,swap,clone
+# The timing stage buffers each new driver of drive strength 1 or 2 whose
+# routed net loads it with more than PEAK_BUFFER_CAP fF at the slow corner
+# and whose setup slack is below PEAK_BUFFER_SLACK ns (eco/peak_timing.tcl
+# gives the measurement behind them).
+PEAK_BUFFER_CAP = 50
+PEAK_BUFFER_SLACK = 0.3
 
 # The 1.0 stages are keyed on their inputs' content by flow-inputs and
 # back-inputs, which remove stale results, and the 1.0 flow runs only when its
 # signed-off database is missing, since the stock stages go by file dates.
 eco-layout: flow-inputs back-inputs eco-patch
 	@[ -f $(ECO_START)/6_final.gds ] || $(MAKE) eco
-	@if [ -f $(PEAK_RESULTS)/6_final.gds ] && [ "$$(cat $(PEAK_RESULTS)/peak_inputs.sha 2>/dev/null)" = "$(PEAK_HASH)" ]; then \
-		echo "release 1.1 layout is up to date"; \
+	@if [ -f $(PEAK_RESULTS)/6_1_patch.odb ] && [ "$$(cat $(PEAK_RESULTS)/patch_inputs.sha 2>/dev/null)" = "$(PEAK_PATCH_HASH)" ]; then \
+		echo "release 1.1 patch is up to date"; \
 	else \
 		rm -rf $(ECO_FLOW_WORK) && mkdir -p $(PEAK_RESULTS) && \
 		cp $(ECO_START)/6_final.odb $(PEAK_RESULTS)/6_0_start.odb && \
@@ -104,11 +109,24 @@ eco-layout: flow-inputs back-inputs eco-patch
 		cp $(ECO_SYNTH_RESULTS)/1_2_yosys.v $(PEAK_RESULTS)/ && \
 		cd $(PROJECT_ROOT) && $(PEAK_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/peak_eco.tcl \
 			RUN_LOG_NAME_STEM=6_0_peak ECO_PATCH=$(ECO_PATCH_TCL) && \
-		$(PEAK_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SPEF_DIR= \
-			SETUP_MOVE_SEQUENCE=$(PEAK_SETUP_MOVES) && \
+		mv $(PEAK_RESULTS)/6_1_fill.odb $(PEAK_RESULTS)/6_1_patch.odb && \
+		echo $(PEAK_PATCH_HASH) > $(PEAK_RESULTS)/patch_inputs.sha || exit 1; \
+	fi
+	@if [ -f $(PEAK_RESULTS)/6_final.gds ] && [ "$$(cat $(PEAK_RESULTS)/peak_inputs.sha 2>/dev/null)" = "$(PEAK_HASH)" ]; then \
+		echo "release 1.1 layout is up to date"; \
+	else \
+		rm -f $(PEAK_RESULTS)/6_1_fill.odb $(PEAK_RESULTS)/6_final.* $(PEAK_RESULTS)/6_1_merged.gds $(PEAK_RESULTS)/peak_inputs.sha && \
+		cd $(PROJECT_ROOT) && $(PEAK_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/peak_timing.tcl \
+			RUN_LOG_NAME_STEM=6_1_timing PEAK_BUFFER_CAP=$(PEAK_BUFFER_CAP) PEAK_BUFFER_SLACK=$(PEAK_BUFFER_SLACK) && \
 		$(PEAK_ORFS) do-6_report do-gds && \
 		echo $(PEAK_HASH) > $(PEAK_RESULTS)/peak_inputs.sha; \
 	fi
+
+# the keys of the two stages, for a stage run by hand
+.PHONY: eco-keys
+eco-keys:
+	@echo "patch $(PEAK_PATCH_HASH)"
+	@echo "layout $(PEAK_HASH)"
 
 # pictures of the change on the 1.1 layout
 .PHONY: eco-picture

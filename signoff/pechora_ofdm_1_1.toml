@@ -129,4 +129,4 @@ max = 50
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1800
+max = 2400
