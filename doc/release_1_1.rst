@@ -203,18 +203,16 @@ Status
 Release 1.1 is not signed off. The patch of the two-stage RTL routes clean
 and keeps the function: on the layout of run G7, sign-off of
 ``signoff/pechora_ofdm_1_1.toml`` passes equivalence with the resynthesized
-RTL, the frozen check, the gate-level bench, LVS and IR drop. It misses
-setup by 1.453 ns at the slow corner on 33 endpoints of the second stage,
-where a few X1 gates drive nets that the router took several times their
-half perimeter, hold by 0.053 ns on one scan path between two new status
-holding bits, and the clock pin slew of one of them, which the ECO hung on
-a new leaf 1.5 mm away (since fixed in the script, not yet run). The timing
-ECO stage of 1.0 that should repair these on the routed database stops
-with ``RSZ-0074`` on a buffer of the repair before routing. The record of
-the runs (Pechora-OFDM runs, release 1.1) gives the figures and the next
-steps. Sign-off's goals check of that run meets the targets above but
-one: 2,184 nets were rerouted against 1,800, since the detailed router also
-rerouted about 760 neighbours of the 1,420 changed nets. The misses stand
-in ``signoff/pending``. The project's own checks pass on G7's files, and
-the 1.1 views and their LEF comparison have not been made from a 1.1
-layout.
+RTL, the frozen check, the gate-level bench, DRC, LVS and IR drop. Run G9,
+the patch stage of steps 1 to 7 as committed, routes clean, and a partial
+sign-off of its routed patch passes hold, the clock pin slew and the
+frozen check, with 1,050 cells added, 175 removed, 9 resized, 4 moved and
+2,114 nets rerouted, within every target above. It misses setup by
+0.995 ns on 19 endpoints of the second stage. The timing stage of step 8
+meets timing on its estimate, but its detailed route did not converge on
+G7's or G9's patch and was stopped: its buffers go into the crowded area
+of the output stage. The record of the runs (Pechora-OFDM runs, release
+1.1) gives the figures and the next steps. The misses stand in
+``signoff/pending``. The project's own checks passed on G7's files and
+were not run on G9's, and the 1.1 views and their LEF comparison have not
+been made from a 1.1 layout.

@@ -10,8 +10,9 @@ on, WNS and hold are sign-off's (slow corner with maximum RC for setup, fast
 corner with minimum RC for hold), on parasitics extracted from the routed
 layout; ovfl is global-route overflow and DRC the detailed router's count.
 rtl_freeze.rst declares the RTL freeze and the outline of the frozen netlist.
-The G runs of release 1.1 give the timing ECO stage's own figures (its
-extraction at sign-off's corners), since none reached sign-off.
+The G runs of release 1.1 give sign-off's figures where they reached it
+(G7 in full, G9 in part), and otherwise the timing ECO stage's own (its
+extraction at sign-off's corners).
 
 .. table:: Runs
 
@@ -71,4 +72,12 @@ extraction at sign-off's corners), since none reached sign-off.
    G8    dfdbe1c detailed route   n/a        n/a         n/a      n/a   42    leaves by unit, scan_en out of  release_1_1.rst
                                                                               the repair; -0.758 ns at scaled
                                                                               parasitics; stopped in routing
+   G7t   4b177fe timing stage DR  n/a        n/a         n/a      n/a   307   own timing stage on G7's patch: release_1_1.rst
+                                                                              +0.322 ns on the estimate after
+                                                                              82 buffers; route stopped
+   G9    e95d5ea sign-off, part   -0.995     -6.196      +0.065   n/a   0     G8's stage routed clean; hold,  release_1_1.rst
+                                                                              clock slew, frozen pass; 2,114
+                                                                              nets rerouted
+   G9t   4b177fe timing stage DR  n/a        n/a         n/a      n/a   3,872 timing stage on G9: +0.328 ns   release_1_1.rst
+                                                                              on the estimate; route stopped
    ===== ======= ================ ========== =========== ======== ===== ===== =============================== =====================

@@ -1,4 +1,4 @@
-Release 1.1 ECO runs (G1 to G8)
+Release 1.1 ECO runs (G1 to G9)
 ===============================
 
 The PEAK register of release 1.1 goes into the routed 1.0 database of run
@@ -303,6 +303,145 @@ What follows from G7
 * The second stage's nets must be routed short: placing the copied cells in
   free rows away from the output stage's port registers, or repairing on
   the routed parasitics once the stage above runs.
+
+G7t: a timing stage of its own, tried on G7's routed patch
+----------------------------------------------------------
+
+The 1.0 timing ECO stage repairs with no estimated parasitics (its log
+prints ``EST-0027``) and then builds buffer trees from global routes, which
+stopped it with ``RSZ-0074``. ``eco/peak_timing.tcl`` (commit 4b177fe) is a
+stage of its own for release 1.1: it extracts the routed patch, makes the
+old endpoints false paths in its session, and repairs with the nets it
+changes estimated from placement at the scaled wire parasitics while every
+other net keeps its extraction. Three tries ran on a copy of G7's routed
+patch (``build/eco/flowT``, 6 threads, one round):
+
+* Without the incremental global router started, the first resize
+  stopped the session with a segmentation fault in the router's database
+  callback (``grt::GlobalRouter::addDirtyNet`` under ``dbInst::swapMaster``).
+  The stage now starts it before the repair.
+* With it started, sizing and pin swaps took the new logic from -1.544 ns
+  to -0.525 ns on the estimate, and the resizer could buffer none of the
+  long nets: ``RSZ-0075 makeBufferedNet failed`` on every driver it tried,
+  the same figure as the 1.0 stage had reached before it stopped.
+* The stage therefore buffers by itself: each new driver of drive 1 or 2
+  whose routed net loads it with more than 50 fF at the slow corner and
+  whose slack is under 0.3 ns gets an ``sg13g2_buf_4`` beside it. On G7
+  that was 82 nets (56 to 206 fF), and the repair after it read::
+
+     [INFO FLW-0647] 82 loaded nets of the new logic buffered
+     [INFO FLW-0642] round 1, repaired on the estimate for changed nets: setup 0.322 ns (TNS 0.000), hold 0.065 ns, 0 slew and 0 capacitance violations
+     [INFO FLW-0644] round 1: 89 cells added, 0 resized, 89 new, resized or moved; 174 nets to route
+
+  Its detailed route did not converge: 9,346 violations after the first
+  iteration (the patch's own route of 1,378 nets had 5,113 there), and
+  still 307 after 100 minutes, when we stopped it to free the cores. So
+  G7t has no routed figure.
+
+G9: the committed patch stage, signed off in part
+-------------------------------------------------
+
+G9 is ``eco/peak_eco.tcl`` as committed since G8 (leaves grouped by unit,
+``scan_en`` out of the repair), run again at 8 threads
+(``build/eco/flow``, commit e95d5ea for the stage, 4b177fe for the make
+file). It repeated G8's lines exactly, and this time its detailed route
+was left to run: it sat at 42 to 44 violations from the 8th to the 15th
+iteration, as G8 had, and reached 0 in its 43rd iteration, after about an
+hour of detailed routing, then 0 after one antenna round (38 diodes)::
+
+   [INFO FLW-0621] repaired patch: setup -0.758 ns (TNS -15.429)
+   [INFO FLW-0605] 1050 cells added (863 from the patch), 175 removed, 1059 new or moved; 1378 nets to route
+   [INFO ANT-0002] Found 0 net violations.
+
+The routed patch was taken through the stock final report and GDS steps
+in a folder of its own (``build/eco/flow_g9p``), and sign-off ran on it in
+part, ``signoff run signoff/pechora_ofdm_1_1.toml -D layout=... --only
+slack,clocks,goals,frozen -j 6`` (``build/signoff/g9p``)::
+
+   PASS  frozen       6 of 6 items passed, 52 s
+   FAIL  slack        38 of 40 items passed, 52 s
+           fail pending/hold/*: nothing fails under the pending row pechora_ofdm_1_1:slack:hold/*: remove the row
+           fail setup/func/slow_1p08V_125C: -0.99495 ns (at least 0), u_output.sample_q_magnitude[2]$_DFF_PN0_/Q to u_output.period_peak[8]$_DFFE_PN0P_/D; 19 of 11289 endpoints miss, by 6.196 ns in all
+   FAIL  clocks       16 of 17 items passed, 104 s
+           fail pending/slew/*: nothing fails under the pending row pechora_ofdm_1_1:clocks:slew/*: remove the row
+   figures: period_ns=8.695 setup_slack_ns=-0.99495 hold_slack_ns=0.065206
+
+So on G9 hold (+0.065 ns) and the clock pin slew pass, and only setup
+misses; the pending rows for hold and slew were taken out. The goals
+check could not judge the run (the partial run measures no die area or
+bench cycles), but its figures are in the run's report: 1,050 cells
+added, 175 removed, 9 resized, 4 moved, 2,114 nets rerouted, under every
+target of the change plan, ``nets_rerouted`` against the target derived
+again before this run (2,400; 1.53 times the 1,378 destroyed nets, as on
+G7). The worst path is the second stage again, now ending on one
+``o21ai_1`` that drives 139 fF into ``period_peak[8]``::
+
+     2    22.7759    0.1541    0.2066    8.1514 ^ peak_eco_68657/Y (sg13g2_nand2_2)
+     1   138.7527    2.0682    1.6368   11.5813 ^ peak_eco_76139/Y (sg13g2_o21ai_1)
+                     2.0699    0.0516   11.6329 ^ u_output.period_peak[8]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_2)
+
+G9t: the timing stage on G9
+---------------------------
+
+``make eco-layout`` then ran the timing stage on G9's routed patch (the
+patch stage skipped on its key)::
+
+   [INFO FLW-0642] whole design before the timing ECO: setup -1.118 ns (TNS -27.858), hold 0.030 ns, 2 slew and 0 capacitance violations
+   [INFO FLW-0642] new logic before the timing ECO: setup -1.118 ns (TNS -8.743), hold 0.067 ns, 2 slew and 0 capacitance violations
+   [INFO FLW-0647] 85 loaded nets of the new logic buffered
+   [INFO FLW-0642] round 1, repaired on the estimate for changed nets: setup 0.328 ns (TNS 0.000), hold 0.077 ns, 0 slew and 0 capacitance violations
+   [INFO FLW-0644] round 1: 86 cells added, 0 resized, 86 new, resized or moved; 171 nets to route
+
+(The stage's own extraction reads the new logic 0.12 ns worse than
+sign-off, -1.118 against -0.995 ns; the whole-design TNS includes the
+``scan_en`` paths, which the flow's SDC times at the core period.) Its
+detailed route went as on G7t: 10,273 violations after the first
+iteration, then 5,502, 4,818, 3,919 and 3,872, each iteration taking about
+18 minutes with the processor time no larger than the elapsed time, so
+the router worked on a few tiles alone. We stopped it after 95 minutes, at
+the end of the time this session had for runs.
+
+.. figure:: release_1_1_g9_congestion.png
+   :width: 600
+
+   Run G9, routed patch: the congestion picture of the stock final report
+   (``do-6_report`` in ``build/eco/flow_g9p``). The two dark spots are the
+   patch's own areas: the status holding and bus registers at the west end
+   (x about 200 um) and the output stage at the east end (x about
+   2,050 um). The rows around them, above the east spot in particular,
+   are far less crowded.
+
+.. figure:: release_1_1_g9_output_stage.png
+   :width: 600
+
+   Run G9 at the output stage (x 1,700 to 2,166 um, y 380 to 870 um),
+   placement only, ``eco/peak_picture.tcl`` run by hand on
+   ``build/eco/flow_g9p``: copied gates and buffers in orange, new
+   registers in green. ``period_peak`` sits in the block at the top
+   (y 752 to 816 um), the registered magnitudes and ``peak_running`` are
+   strewn over y 533 to 832 um, and the copied gates lie at y 529 to
+   722 um (positions read from the database).
+
+Both G7t and G9t point to one cause: the 85 buffers go beside their
+drivers, in the output stage area where the patch's own nets already run
+up to three times their half perimeter, and the detailed placer moved
+them up to 75 um to find room. The buffering fixes the timing on the
+estimate but makes a hot spot that the router cannot clear. What follows:
+
+* Keep the second stage's registers with its gates: on G9 they spread over
+  300 um of height, and ``period_peak`` sits above the logic that feeds it.
+* Give the second stage room before routing, so that its nets are short
+  and no timing buffer is needed there: place the second stage's cells
+  and registers (``peak_running``, ``period_peak``) in rows with routing
+  headroom, read from a global-route congestion map of the 1.0 database,
+  rather than at the output register's anchor. Its only inputs are the 32
+  first-stage registers, and its output reaches the status holding
+  registers with a whole cycle.
+* Keep ``period_peak`` beside its last gate (G9's worst path ends on one
+  gate driving 139 fF into it).
+* Buffer in the timing stage only where a net leaves the crowded area,
+  and route the stage with the router's stubborn-tile iterations bounded,
+  so that a run that does not converge stops with its figures.
 
 .. figure:: release_1_1_g7_output_stage.png
    :width: 600
