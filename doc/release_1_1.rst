@@ -213,6 +213,7 @@ meets timing on its estimate, but its detailed route did not converge on
 G7's or G9's patch and was stopped: its buffers go into the crowded area
 of the output stage. The record of the runs (Pechora-OFDM runs, release
 1.1) gives the figures and the next steps. The misses stand in
-``signoff/pending``. The project's own checks passed on G7's files and
-were not run on G9's, and the 1.1 views and their LEF comparison have not
+``signoff/pending``. The project's own checks passed on G7's files, and
+on G9's all but the grid current check, which needs the IR analysis that
+the partial run left out; and the 1.1 views and their LEF comparison have not
 been made from a 1.1 layout.

@@ -380,6 +380,17 @@ G7). The worst path is the second stage again, now ending on one
      1   138.7527    2.0682    1.6368   11.5813 ^ peak_eco_76139/Y (sg13g2_o21ai_1)
                      2.0699    0.0516   11.6329 ^ u_output.period_peak[8]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_2)
 
+The project's own checks ran on the files of that partial run
+(``make -k own-check-approved own-check-xcheck own-check-lead
+own-check-scan own-check-floorplan SIGNOFF_OUT=build/signoff/g9p
+XCHECK_RTL=build/eco/src/rtl``) and all passed: 150,728 instances on the
+approved list, no control output unknown after reset in the patched RTL
+or in the final netlist, the SRAM clock leads 0.722 to 0.863 ns at the
+slow corner and 0.331 to 0.400 ns at the fast corner, all 16 chains
+shifting (5,272 flip-flops; chains 4, 6, 7 and 15 hold 369, 368, 349 and
+185), and the floorplan check (248 checks). The grid current check was not
+run, since the partial run made no IR analysis.
+
 G9t: the timing stage on G9
 ---------------------------
 
