@@ -125,7 +125,9 @@ run by ``make eco-layout``:
    endpoints as false paths in that session, and routes what changed as in
    step 7. Nets it does not change keep their extracted parasitics; nets it
    changes are estimated from placement at the scaled wire parasitics of
-   step 6. Up to two rounds run, each judged on a fresh extraction. The
+   step 6. Up to two rounds run, each judged on a fresh extraction. Its
+   detailed route is bounded at 20 iterations, so that a route that does
+   not converge stops the stage with its violations reported. The
    timing ECO stage of 1.0 is not used here: its repair stopped with
    ``RSZ-0074`` on nets of the patch (runs G2 and G7), and on G7's routed
    patch the resizer could not buffer the long nets of the second stage

@@ -86,7 +86,7 @@ PEAK_PATCH_HASH = $(shell cd $(PROJECT_ROOT) && { sha256sum $(ECO_START)/6_final
 	cat $(ECO_PATCH_TCL) eco/peak_eco.tcl 2>/dev/null; } | sha256sum | cut -c1-16)
 PEAK_HASH = $(shell cd $(PROJECT_ROOT) && { echo $(PEAK_PATCH_HASH); \
 	cat eco/peak_timing.tcl eco/start_names.tcl scripts/eco_extract.tcl; \
-	echo $(PEAK_BUFFER_CAP) $(PEAK_BUFFER_SLACK); } | sha256sum | cut -c1-16)
+	echo $(PEAK_BUFFER_CAP) $(PEAK_BUFFER_SLACK) $(PEAK_TIMING_ROUTE_ITERATIONS); } | sha256sum | cut -c1-16)
 
 # The timing stage buffers each new driver of drive strength 1 or 2 whose
 # routed net loads it with more than PEAK_BUFFER_CAP fF at the slow corner
@@ -94,6 +94,12 @@ PEAK_HASH = $(shell cd $(PROJECT_ROOT) && { echo $(PEAK_PATCH_HASH); \
 # gives the measurement behind them).
 PEAK_BUFFER_CAP = 50
 PEAK_BUFFER_SLACK = 0.3
+# bound of the timing stage's detailed route, in router iterations: the
+# route of the 1.0 timing ECO stage (F15 rebuilt) reached 0 violations in 4
+# iterations, the patch's antenna rounds in 1 to 8 (runs G7, G9), so a route
+# of the stage's few nets that needs more than 20 has met a spot it cannot
+# clear
+PEAK_TIMING_ROUTE_ITERATIONS = 20
 
 # The 1.0 stages are keyed on their inputs' content by flow-inputs and
 # back-inputs, which remove stale results, and the 1.0 flow runs only when its
@@ -117,7 +123,8 @@ eco-layout: flow-inputs back-inputs eco-patch
 	else \
 		rm -f $(PEAK_RESULTS)/6_1_fill.odb $(PEAK_RESULTS)/6_final.* $(PEAK_RESULTS)/6_1_merged.gds $(PEAK_RESULTS)/peak_inputs.sha && \
 		cd $(PROJECT_ROOT) && $(PEAK_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/peak_timing.tcl \
-			RUN_LOG_NAME_STEM=6_1_timing PEAK_BUFFER_CAP=$(PEAK_BUFFER_CAP) PEAK_BUFFER_SLACK=$(PEAK_BUFFER_SLACK) && \
+			RUN_LOG_NAME_STEM=6_1_timing PEAK_BUFFER_CAP=$(PEAK_BUFFER_CAP) PEAK_BUFFER_SLACK=$(PEAK_BUFFER_SLACK) \
+			PEAK_TIMING_ROUTE_ITERATIONS=$(PEAK_TIMING_ROUTE_ITERATIONS) && \
 		$(PEAK_ORFS) do-6_report do-gds && \
 		echo $(PEAK_HASH) > $(PEAK_RESULTS)/peak_inputs.sha; \
 	fi

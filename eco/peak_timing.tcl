@@ -264,8 +264,13 @@ proc peak_round { block round } {
   global_connect
   global_route -end_incremental
 
+  # The detailed route is bounded (PEAK_TIMING_ROUTE_ITERATIONS), so that a
+  # route that does not converge stops the stage with its violations in the
+  # report below: on runs G7t and G9t it stood at 300 to 3,900 violations
+  # after 100 minutes, each iteration on a few tiles alone.
   set drc_report $::env(REPORTS_DIR)/5_route_drc_timing$round.rpt
-  set route_args [list -output_drc $drc_report -verbose 1]
+  set route_args [list -output_drc $drc_report -verbose 1 \
+    -droute_end_iter $::env(PEAK_TIMING_ROUTE_ITERATIONS)]
   if { [info exists ::env(OR_SEED)] } {
     lappend route_args -or_seed $::env(OR_SEED)
   }
