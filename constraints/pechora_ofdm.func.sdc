@@ -76,9 +76,18 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
-# asynchronous resets
-# Both resets assert asynchronously and release through a reset_sync (the AHB
-# address-phase registers take fabric_rst_n directly). They have no clock at the
-# pin, so the recovery path is bounded to one core period and removal is not timed.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+# resets
+# core_rst_n asserts asynchronously and is released through a reset_sync. It
+# has no clock at the pin, so its recovery path is bounded to one core period
+# and removal is not timed.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# fabric_rst_n is the AHB bus reset (HRESETn): it asserts asynchronously and is
+# released synchronously to fabric_clk, with the bus idle. The AHB address-phase
+# registers take it straight from the pin, so that a transfer in the first cycle
+# after the release is captured, and so does the fabric domain's reset_sync.
+# Its release is timed against fabric_clk with the AHB inputs' budget: recovery
+# and removal at those registers.
+set_input_delay {*}$fabric_outside -max 10.0 [get_ports fabric_rst_n]
+set_input_delay {*}$fabric_outside -min 0.0 [get_ports fabric_rst_n]

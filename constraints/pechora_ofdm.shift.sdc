@@ -62,9 +62,10 @@ set_max_delay $core_period -ignore_clock_latency -to $functional_outputs
 set_false_path -hold -from $functional_inputs
 set_false_path -hold -to $functional_outputs
 
-# asynchronous resets
-# In test mode both resets reach the flip-flops straight from their pins. They
-# have no clock at the pin, so the recovery path is bounded to one core period
-# and removal is not timed.
+# resets
+# In test mode both resets reach the flip-flops straight from their pins. The
+# tester moves them only while the clocks are still, as it does scan_en, and no
+# bus transfer runs while it shifts. They have no clock at the pin, so the
+# recovery path is bounded to one core period and removal is not timed.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

@@ -47,6 +47,17 @@ output_ns = [0.0, 3.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# The AHB bus reset is released synchronously to fabric_clk with the bus idle,
+# and its release is timed with the AHB inputs' budget (Pechora-OFDM
+# specification, clocks, resets and modes). In shift mode it is bounded as an
+# asynchronous input.
+[[timing.port]]
+name = "fabric_rst_n"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 # The netlist's crossings between core_clk and fabric_clk and from the two
 # reset inputs (Pechora-OFDM specification, clocks and resets). In shift mode
 # the resets are bypassed and the clocks shift their own chains, so the entries
@@ -82,7 +93,7 @@ scheme = "other"
 from = ["fabric_rst_n"]
 to = ["u_registers.data_active", "u_registers.data_write", "u_registers.data_error", "u_registers.data_word"]
 modes = ["func"]
-reason = "AHB address-phase registers on the raw bus reset (design review R13): no transfer is accepted while hreadyout is low, which it is until the synchronized reset ends, so their release is never sampled against a live transfer; tested in the bench's reset_fabric run"
+reason = "AHB address-phase registers on the bus reset pin, so that a transfer in the first cycle after its release is captured (design review R13): fabric_rst_n is the AHB bus reset, released synchronously to fabric_clk with the bus idle, and its release at these registers is timed against fabric_clk as recovery and removal (functional SDC)"
 
 # Register read data bits that are 0 in every register: above bit 19 only the
 # identification word has ones, and it has zeros at these bits (Pechora-OFDM
