@@ -112,8 +112,8 @@ Pechora-OFDM verification).
        the air rate, one pulse lost to start-up) either lost its last
        sample or mixed two buffers.
      - high
-     - A period may drain for 2,048 cycles past the next strobe, before the
-       earliest final pass; at the cut-off the samples not yet offered are
+     - A period may drain for 2,050 cycles past the first later strobe,
+       before the earliest final pass; at the cut-off the samples not yet offered are
        dropped and counted, never the one on the link.
      - ``+test=backpressure``: paced ``iq_ready`` so that a period drains
        across a strobe; all 1,080 samples in order.

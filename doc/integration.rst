@@ -266,9 +266,13 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and released through a
-two-stage ``reset_sync`` in their own clock domain, so the chip can drive
-them from any source. A reset ends two rising edges of its clock after the
-pin rises. ``test_mode`` takes the resets straight from their pins.
+two-stage ``reset_sync`` in their own clock domain. The chip can drive
+``core_rst_n`` from any source. ``fabric_rst_n`` is the bus reset of the
+AHB-Lite master: it must be released synchronously to ``fabric_clk``, with
+the bus idle across the release, because the AHB address-phase registers
+take it straight from the pin so that a transfer in the first cycle after
+the release is captured. A reset ends two rising edges of its clock after
+the pin rises. ``test_mode`` takes the resets straight from their pins.
 
 .. table:: Resets alone (Pechora-OFDM specification, clocks, resets and modes, as built in run F15)
 
@@ -293,8 +297,9 @@ Scan
 
 The block has 16 chains, stitched by location, with no lock-up latches and
 no chain that mixes clocks. ``scan_en`` opens every clock gate and selects
-the scan inputs, and ``test_mode`` bypasses the reset synchronizers; both are
-0 in functional use. Each ``scan_out`` is the AND of its chain's last
+the scan inputs, and ``test_mode`` bypasses the reset synchronizers. Both
+are 0 in functional use, and the links keep their rules only with
+``scan_en`` at 0 (interface, test signals). Each ``scan_out`` is the AND of its chain's last
 flip-flop and ``scan_en``, so it is low in functional use. In the shift mode
 both clocks run at 25 MHz, and the scan data ports have 3.5 ns in and out
 against the clock of their chain.

@@ -26,7 +26,7 @@ Ports
    ``iq_ready``      in    1     core_clk       up-converter takes the sample
    ``iq_data``       out   32    core_clk       I in bits 31:16, Q in bits 15:0
    ``fabric_clk``    in    1                    AHB-Lite clock, 50 MHz
-   ``fabric_rst_n``  in    1     async          fabric reset, active low
+   ``fabric_rst_n``  in    1     fabric_clk     AHB bus reset, active low, released on ``fabric_clk``
    ``ahb_hsel``      in    1     fabric_clk     slave select
    ``ahb_haddr``     in    12    fabric_clk     byte address
    ``ahb_htrans``    in    2     fabric_clk     transfer type
@@ -54,7 +54,8 @@ Links
 
 Both data links use valid and ready: a transfer happens in every cycle in
 which both are high at the rising edge. Once ``iq_valid`` is high it stays
-high, with ``iq_data`` unchanged, until the transfer. ``enc_ready`` comes
+high, with ``iq_data`` unchanged, until the transfer. The encoder may drop
+``enc_valid`` or change its beat before the transfer. ``enc_ready`` comes
 from a register and does not depend on the encoder's inputs in the same
 cycle.
 
@@ -88,9 +89,13 @@ A core reset ends two ``core_clk`` rising edges after ``core_rst_n`` rises,
 when the reset synchronizer lets go; the first cycle after the reset is the
 third rising edge. ``enc_ready`` is low during core reset, after it until the core holds a
 valid configuration, while a half is complete and waiting for the mapper,
-and while an ``enc_first`` beat is held. A beat presented in the first cycle
+and while an ``enc_first`` beat is held. It may also be low for single
+cycles after an accepted beat. A beat presented in the first cycle
 after a core reset ends is therefore not taken until the configuration has
-arrived, about 10 core cycles later with the fabric running.
+arrived. With the fabric running, ``enc_ready`` rises 4 to 22 core cycles
+after the reset ends, the most when a register write is still on its way.
+If the synchronizers of that write and of the snapshot request resolve a
+cycle apart, the core refuses one more snapshot and the figure is at most 40.
 
 Symbol strobe
 ~~~~~~~~~~~~~
@@ -110,8 +115,12 @@ one output period and may start one symbol, as the specification describes.
    next symbol, or in the same cycle            last word is written)
    strobe while the engine is still busy        no symbol starts, and the running symbol, finishing late,
                                                 is discarded
-   strobe while a period is draining            that period may go on for 2,048 cycles, then the rest of
-                                                it is dropped, except a sample already offered
+   strobe while a period is draining            that period may go on until the cut-off (specification,
+                                                output periods), then the rest of it is dropped, except
+                                                a sample already offered
+   strobe while a period waits behind the one   the waiting period is dropped whole, ``IQ_DROPS`` +
+   draining, or before it has started after a   1,080
+   cut-off
    ============================================ ===========================================================
 
 Up-converter link
@@ -121,7 +130,10 @@ Each queued period is 1,080 transfers, or fewer when a cut-off ends it.
 When nothing is queued ``iq_valid`` is low. Two periods may follow each other
 with or without idle cycles between them, so the up-converter counts samples
 and does not rely on a gap. With ``iq_ready`` held high a period leaves at
-one sample a cycle after a start-up of a few cycles.
+one sample a cycle after a start-up: from an idle output stage ``iq_valid``
+rises at the 11th rising edge after the edge that samples the strobe, so the
+first transfer can come at the 12th, and a queued period's first transfer
+can come at most 16 cycles after the end or cut-off of the period before.
 
 Registers
 ---------
@@ -158,8 +170,9 @@ CFG_VALID is the core's configuration-valid flag. SYMBOL_CYCLES counts the
 core cycles from the strobe that started the last finished symbol to the
 last write of its final pass, so that software can match the iteration count to the symbol
 period; a core reset clears it. The counters and CFG_VALID
-come from the core and may lag it by up to about 12 fabric cycles. After a
-core reset the counters read 0 once the status crossing has run.
+come from the core and may lag it by up to about 12 fabric cycles. During a
+core reset they keep their values from before it, and read the core's values
+again from the first status capture after it.
 
 PEAK holds the largest magnitude max(\|I\|, \|Q\|) of the samples
 transferred on the up-converter link in the last output period that has
@@ -229,11 +242,13 @@ Resets
    ============================================== ===========================================================
    transfer during ``fabric_rst_n`` low           not taken (the master is in reset too)
    transfer in the first cycle after              captured; ``ahb_hreadyout`` stays low until the
-   ``fabric_rst_n`` rises                         synchronized reset ends, then the transfer completes
+   ``fabric_rst_n`` rises                         synchronized reset ends, then the transfer completes.
+                                                  This holds for a release on ``fabric_clk`` with the bus
+                                                  idle across it, as the integration notes require
    write that meets a capture of the snapshot     the core takes either the whole old or the whole new
                                                   snapshot, and the other follows
-   fabric reset during a snapshot transfer        the core still takes a whole snapshot from the holding
-                                                  registers and keeps it
+   fabric reset during a snapshot transfer        the core takes either the whole snapshot in flight or
+                                                  none, and keeps its last one
    ============================================== ===========================================================
 
 ``ahb_hreadyout`` is high when the slave is idle outside reset. It is low
@@ -242,6 +257,7 @@ from ``fabric_rst_n`` falling until two fabric cycles after it rises.
 Test signals
 ------------
 
-``scan_en`` forces every clock gate open. ``test_mode`` routes the raw reset
-pins around the reset synchronizers. Neither has any other effect in the
-RTL.
+``scan_en`` forces every clock gate open. It also opens the gates that act
+as load enables (the mapper's write word, the output register and its skid),
+so the links keep their rules only with ``scan_en`` at 0. ``test_mode``
+routes the raw reset pins around the reset synchronizers.

@@ -208,6 +208,9 @@ two bins is occupied.
 
 The mapper runs only while the transform engine is idle and the
 next-symbol-complete flag is clear. After its last word it sets the flag.
+The mapper takes at most 1,922 core cycles from its start to the flag
+(1,754 plus 21 for each 64-QAM partition), and nothing stalls it once it has
+started.
 After symbol 31 it releases the read half. Starting a symbol clears the flag,
 as does a core reset.
 
@@ -272,8 +275,8 @@ sc = 0 for e <= 2 and 1 after. With a = v[s], b = v[s + h]:
 per component. Input in bit-reversed order gives output in natural order.
 
 The two transforms scale by 2^-4 and 2^-8 in total. An IFFT of a full
-64-QAM symbol has an RMS of about 1,185 per component, about 29 dB below full
-scale. The first two IFFT stages combine bins that are at least 256 apart, of
+64-QAM symbol has an RMS of about 780 per component (1,110 complex), about
+32 dB below full scale. The first two IFFT stages combine bins that are at least 256 apart, of
 which at most one is occupied, so they cannot overflow.
 
 Projection
@@ -383,7 +386,9 @@ strobe two things happen, in this order:
 1. An output period is queued. It is the buffer of the symbol started at the
    previous strobe if that symbol's final pass has finished. Otherwise it is
    1,080 zero samples, and ``SYM_MISSES`` counts one. A symbol gets only
-   this one chance: if it finishes later it is discarded.
+   this one chance: if it finishes later it is discarded. A strobe
+   ``SYMBOL_CYCLES`` - 1 or more core cycles after the strobe that started
+   the symbol finds its final pass finished.
 2. A symbol starts if the next-symbol-complete flag is set, the
    configuration is valid and the engine is idle. D and N swap, the flag
    clears, T and I are latched, and the symbol takes the output buffer that
@@ -407,9 +412,11 @@ with ramp[k] = floor(16384 (1 - cos(pi (k + 0.5) / 56)) + 0.5) for k = 0 to
 zero period is 1,080 samples of 0.
 
 Queued periods leave in order. A period that is still draining when a later
-strobe arrives may go on for 2,048 core cycles after that strobe. At that
-cut-off the samples not yet offered are dropped and counted in ``IQ_DROPS``,
-and the next period starts. A sample already offered on ``iq_data`` (with
+strobe arrives may go on for 2,050 core cycles after the first such strobe.
+At that cut-off the samples not yet offered are dropped and counted in
+``IQ_DROPS``. The next period starts once the samples already read out have
+left, at most 4 core cycles after the cut-off, and a strobe until then still
+drops it whole. A sample already offered on ``iq_data`` (with
 ``iq_valid`` high) is never dropped; it waits for ``iq_ready``. The cut-off
 lies before the earliest final pass of the symbol started at that strobe
 (2,650 cycles later with two butterflies), so the buffer being drained is
@@ -484,9 +491,8 @@ through a four-phase handshake:
 
 A core reset clears the acknowledge and the valid flag, and the core requests
 a new snapshot. A fabric reset returns the registers to their defaults and
-drops the request, but not the holding registers, so a capture in flight
-still takes a whole, consistent snapshot. The core keeps running on its last
-snapshot. ``STATUS.CFG_PENDING`` is 1 from a register write until the core
+drops the request, but not the holding registers, so the core takes either
+the whole snapshot in flight or none, and keeps its last one. ``STATUS.CFG_PENDING`` is 1 from a register write until the core
 has acknowledged the snapshot that carries it.
 
 The interleaver takes the levels at each ``enc_first`` beat. The symbol
@@ -521,7 +527,8 @@ The clocks are asynchronous. Every crossing goes through a ``sync_cell``
 
 Every unit's clock passes through a ``clock_gate`` (sg13g2_slgcp_1) that is
 open while the unit has work or is in reset, and forced open by
-``scan_en``. Opening the gates during reset lets the clock reach every
+``scan_en``, which therefore also reloads the registers that use their gate
+as a load enable (interface, test signals). Opening the gates during reset lets the clock reach every
 register while its reset is asserted, so that a reset that was already low
 at power-up, and so never fell, still clears registers behind an idle gate
 in simulation. The registers
@@ -530,8 +537,10 @@ AHB address phase) run on the free-running clocks, so a one-cycle event is
 never lost behind a closed gate.
 
 ``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and released
-through a two-stage ``reset_sync`` in their own domain. ``test_mode`` bypasses
-the synchronizer so that scan controls the resets directly.
+through a two-stage ``reset_sync`` in their own domain. ``fabric_rst_n`` is
+the bus reset of the AHB-Lite master and is released synchronously to
+``fabric_clk`` with the bus idle (integration notes, resets). ``test_mode``
+bypasses the synchronizer so that scan controls the resets directly.
 
 A core reset alone returns every core unit to idle, drops the frame being
 written and the frame being read, clears the next-symbol flag, the output
@@ -546,8 +555,9 @@ running on its last snapshot. The AHB address-phase capture registers
 are reset by ``fabric_rst_n`` directly and not through the synchronizer, so a
 transfer that arrives in the first cycle after ``fabric_rst_n`` rises is
 captured. ``ahb_hreadyout`` stays low until the synchronized reset ends, and
-the transfer then completes. Releasing these registers asynchronously is safe
-because the bus is idle while the master shares the same reset.
+the transfer then completes. This relies on the release rule for
+``fabric_rst_n`` above, and the release is timed at these registers against
+``fabric_clk``.
 
 Physical plan
 -------------

@@ -61,8 +61,8 @@ The bench has one driver or monitor for each interface.
 
 Every transferred sample is compared with the expected period. A period that
 a cut-off shortens is checked once ``IQ_DROPS`` tells how many of its samples
-left, and the bench then checks that the cut fell 2,048 cycles after the
-strobe. Besides the data, the bench checks the link rules (``iq_valid`` held
+left, and the bench then checks that the cut fell within 40 cycles of the
+cut-off that the specification gives. Besides the data, the bench checks the link rules (``iq_valid`` held
 with ``iq_data`` unchanged until the transfer, one sample a cycle with
 ``iq_ready`` high, ``iq_valid`` low between periods, ``enc_ready`` independent
 of the encoder inputs, both low during core reset), the AHB responses (zero-wait
@@ -81,10 +81,9 @@ run stops after six mismatching periods or ten errors.
 The bench times its strobes from ``SYMBOL_CYCLES``. After the first symbol of a
 run it reads the register and decides between one butterfly
 (6,243 + 11,453 I cycles) and two (3,171 + 5,821 I cycles). Later strobes
-come that long after the last one plus 2,500 cycles for the mapper. The
-specification gives no bound on the mapper's time, so the 2,500 cycles are our
-assumption. A slower mapper turns an expected symbol into a zero period and
-fails the run.
+come that long after the last one plus 2,500 cycles for the mapper, which
+lie above the mapper's bound in the specification. A slower mapper turns an
+expected symbol into a zero period and fails the run.
 
 Runs
 ----
