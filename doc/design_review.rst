@@ -142,9 +142,12 @@ Pechora-OFDM verification).
      - medium
      - The address-phase capture registers are reset by ``fabric_rst_n``
        directly; ``ahb_hreadyout`` stays low until the synchronized reset
-       ends, then the transfer completes.
+       ends, then the transfer completes. The pin is the AHB bus reset,
+       released synchronously to ``fabric_clk`` with the bus idle, and its
+       release at these registers is timed as recovery and removal.
      - ``+test=reset_fabric``, with ``ahb_hready`` driven as an
-       interconnect would.
+       interconnect would; sign-off's recovery and removal checks (run
+       F16).
    * - R14
      - A fabric reset during a snapshot transfer returned the registers to
        their defaults under a capture in flight, so the core took defaults

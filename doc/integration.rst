@@ -26,6 +26,15 @@ buffered by wire length, and its IR analysis fed the whole TopMetal1 pin
 shapes. The few figures that F15 did not measure again are F13's and are
 marked so.
 
+Run F16 ran the same invocation from a clean checkout of commit 1a85cb0,
+whose only change to the build inputs is the timing of ``fabric_rst_n``
+against ``fabric_clk`` (Resets below). It built the same layout: the DEF of
+its final database is identical to that of F15's layout rebuilt, and
+``strmcmp`` finds the two GDS files equal. Sign-off, every own check and
+every view check passed again. The views handed over are F16's. Its SDC
+and Liberty models carry the new reset timing, and the layout figures
+below, measured on F15, hold for it unchanged.
+
 Hand-off views
 --------------
 
@@ -157,20 +166,23 @@ the slow corner.
 flat netlist with its SPEF, with the hand-off SDC, at the slow and fast
 corners in both modes, and fails on a difference over 20 ps.
 
-.. table:: Models against the flat netlist (run F15, ``make views-check``)
+.. table:: Models against the flat netlist (run F16, ``make views-check``)
 
    ====== ================ ============== ===================
    mode   corner           port slacks    largest difference
    ====== ================ ============== ===================
-   func   slow_1p08V_125C  294            0.002 ns
-   func   fast_1p32V_m40C  294            0.001 ns
+   func   slow_1p08V_125C  296            0.002 ns
+   func   fast_1p32V_m40C  296            0.001 ns
    shift  slow_1p08V_125C  64             0.003 ns
    shift  fast_1p32V_m40C  64             0.003 ns
    ====== ================ ============== ===================
 
 The model cannot hold a port that the block constrains only by a bound
-(``set_max_delay -ignore_clock_latency``): the two resets in both modes, and
-every functional port in the shift mode. It turns the bound into a setup arc
+(``set_max_delay -ignore_clock_latency``): ``core_rst_n`` in both modes,
+``fabric_rst_n`` in the shift mode, and every functional port in the shift
+mode. In the functional mode the models give ``fabric_rst_n`` setup and
+hold arcs against ``fabric_clk`` for its recovery and removal, and the check
+compares it like the AHB inputs. It turns the bound into a setup arc
 against the capture clock, which counts that clock's insertion delay, so
 the check lists these ports without comparing them. The chip must keep the
 block's own bound on them (one ``core_clk`` period from the pin to the first
@@ -287,8 +299,15 @@ the pin rises. ``test_mode`` takes the resets straight from their pins.
                     until two fabric cycles after the pin rises
    ================ ======================================================= =========================================
 
-The block's SDC bounds each reset from its pin to the first register by one
-core period and checks no removal. ``core_rst_n`` carries 0.051 pF and
+In the functional mode the block's SDC gives ``fabric_rst_n`` the AHB
+inputs' budget against ``fabric_clk`` (10 ns, with 0 ns for hold), so
+sign-off times recovery and removal at the registers that take the pin,
+the seven AHB address-phase registers and the fabric reset synchronizer. On
+run F16 their worst recovery slack was +8.139 ns (slow corner) and their
+worst removal slack +0.313 ns at the address-phase registers and +0.116 ns
+at the synchronizer (fast corner). ``core_rst_n`` in the functional mode,
+and both resets in the shift mode, are bounded from the pin to the first
+register by one core period with no removal check. ``core_rst_n`` carries 0.051 pF and
 ``test_mode`` 0.214 pF at the slow corner. Neither has antenna diodes inside
 the block.
 

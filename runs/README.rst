@@ -80,4 +80,7 @@ extraction at sign-off's corners).
                                                                               nets rerouted
    G9t   4b177fe timing stage DR  n/a        n/a         n/a      n/a   3,872 timing stage on G9: +0.328 ns   release_1_1.rst
                                                                               on the estimate; route stopped
+   F16   1a85cb0 ECO, sign-off    +0.762     0.00        +0.066   0     0     SIGNOFF PASS, F15's layout      fabric_reset.rst
+                                                                              with fabric_rst_n timed, and
+                                                                              the release bars
    ===== ======= ================ ========== =========== ======== ===== ===== =============================== =====================
