@@ -47,10 +47,11 @@ ran beside it as ``make eco``, which slowed both.
    ========================================= ============
 
 The new constraints moved no cell or wire. Every stage's database up to
-the clock tree had the same checksum in both runs, the logs of global
-routing and of the ECO stage matched line for line (478 hold buffers, 297
-nets rerouted, setup +0.451 ns and hold +0.042 ns on the stage's own
-extraction), the DEF written from the final databases of both runs is
+the clock tree, and the routed and filled ones, had the same checksum in
+both runs. The global routing logs matched but for run times, and the ECO
+stage reported the same figures in both (478 hold buffers, 297 nets
+rerouted, setup +0.451 ns and hold +0.042 ns on the stage's own
+extraction). The DEF written from the final databases of both runs is
 byte-identical, and ``strmcmp`` finds the two final GDS files equal. So the
 layout that release 1.0 handed over is the one F16 signed off.
 
